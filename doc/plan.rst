@@ -70,6 +70,11 @@ takes the synchronized reset ``core_rst_n`` as a synchronous input. The package
      logic [2:0]  max_passes;
    } block_config_t;
 
+``LANES`` (4 or 8) is a parameter of ``pcc`` whose default, ``DEFAULT_LANES`` in
+the package, comes from the macro ``PCC_LANES`` (8 when not defined). The
+testbench instantiates ``pcc`` without an override, so a four-lane simulation
+is built with ``+define+PCC_LANES=4``.
+
 ``pcc_clock_gate`` has the ports ``clk``, ``enable``, ``test_enable`` and
 ``gated_clk``. Every instance has ``test_enable`` tied to ``scan_en``.
 ``pcc_sync`` has the parameter ``WIDTH`` and the ports ``clk``, ``rst_n``, ``d``
@@ -150,10 +155,18 @@ block's seed pass.
 Engine to coder
 ^^^^^^^^^^^^^^^
 
-The engine starts a block only while ``coder_admit`` is high, and pulses
-``block_start`` when it does. The coder keeps ``coder_admit`` high only while
-the output FIFO has room for every admitted block that has not yet been packed,
-plus one, at 16 words each, so the coder never has to stall the engine.
+The engine never stalls once a block has started. It starts a block only while
+``coder_admit`` is high, and pulses ``block_start`` when it does, with
+``block_start_clear`` when the block carries a cache clear. The coder keeps
+``coder_admit`` high only while the output FIFO has room for every admitted
+block that has not yet been written into it, plus one, at 16 words each. The
+coder has two result buffers and codes any block within 44 cycles of its last
+result row, so a result never meets a full buffer.
+
+A block that carries a cache clear is started only while ``coder_idle`` is
+high, that is, when the coder holds no block and the output FIFO is empty. The
+coder then sweeps the color cache for 256 cycles and holds ``coder_admit`` low
+meanwhile, so a clear costs about five block times once.
 
 During a block's final pass the engine sends ``res_block`` once, then eight
 rows in order with ``res_row_valid``. At eight lanes the rows come on eight

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written. Each row gives a failing case that was shown on the plan, its
+severity, the fix now in the specification, and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` plusarg. Flow runs are
+recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - The lane palette copies loaded at t+8 while the partner block's row 7
+       was still in the lanes, so row 7 of every pass was scored against the
+       other block's palette.
+     - The copies load on the edge into t+9, with the first beat of the next
+       pass.
+     - Bit-exact comparison in every run; the assertion that the lane copies
+       change only on a pass boundary.
+   * - DR-02
+     - high
+     - The 8-way masked sum, the 16-bit accumulation and the rounding in one
+       stage, and a 4-bit divider stage, needed about 560 to 650 ps at SS.
+     - Carry-save accumulation at t+3, carry-propagate add with rounding and
+       one quotient bit at t+4, three quotient bits per cycle at t+5 to t+7.
+     - Placed timing at SS of the trial netlist (run record of the first
+       placement).
+   * - DR-03
+     - high
+     - A block arriving in phase with the lane reads sent all eight writes to
+       the single-port bank being read.
+     - Reads have priority, and each write waits at most one cycle in a
+       two-beat skid.
+     - ``workload`` (blocks back to back, ``pix_ready`` must stay high) and
+       ``backpressure``.
+   * - DR-04
+     - medium
+     - The output FIFO's alternating banks collided after one cycle of
+       back-pressure, and ``syn_last`` had no storage.
+     - Word pairs at one address of both banks on alternate cycles, with
+       block ends in a side FIFO.
+     - ``backpressure``.
+   * - DR-05
+     - medium
+     - A white page with black text seeded eight whites, and a threshold of
+       4095 with no seeded entry gave an empty palette.
+     - Unused entries are infinitely far, one append per beat, no append equal
+       to an earlier append, so a block always has an entry.
+     - ``seed``.
+   * - DR-06
+     - high
+     - In a tile one block wide a block read the stored palette before the
+       block above had written it.
+     - A block's seed pass waits for an earlier block of the same column to
+       store its palette.
+     - ``tiles``.
+   * - DR-07
+     - high
+     - A configuration change or cache clear in mid-traffic landed on a block
+       that depended on clock timing, and the header did not say which
+       settings applied.
+     - Each block carries a configuration snapshot, the header carries the
+       shift, the enables and the clear.
+     - ``config``.
+   * - DR-08
+     - high
+     - Port handshakes completed in the cycle in which a reset was asserted,
+       and beat counting could not reframe after a core reset.
+     - Ports gated by the synchronized reset, ``pix_first`` framing with
+       discard until the next first beat.
+     - ``reset_core``, ``reset_reg``, ``reset_both``, ``framing``.
+   * - DR-09
+     - medium
+     - ``reg_rst_n`` in mid-transfer cleared the register file while the core
+       sampled it, so the core could load a mix of values.
+     - A holding register that the register reset does not clear, loaded only
+       while the handshake is idle.
+     - ``reset_reg``.
+   * - DR-10
+     - high
+     - The region plan put about 110% of the area below the notch.
+     - The coder, predictor, color cache, packer and output FIFO moved to the
+       north band.
+     - The floorplan run and its layout picture.
+   * - DR-11
+     - medium
+     - One input register per lane could not hold the operands of unused
+       entries, and isolation gates added about 35 ps.
+     - A pixel operand register per distance unit behind its entry's clock
+       gate.
+     - ``partial`` power run.
+   * - DR-12
+     - medium
+     - One field per cycle could not code a checkerboard's 64 runs in 48
+       cycles.
+     - The coder codes one snake row per cycle as one chunk.
+     - ``workload`` (checkerboards, ``FIGURE cycles_per_block``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - Refinement can leave two entries with one color (``MAX_PASSES`` 1, three
+       colors split unevenly between two entries), so a reuse flag covers two
+       entries and the stream cannot be decoded.
+     - An entry that no non-escape pixel uses in the final pass is left out of
+       the palette, the syntax and the predictor. Ties go to the lower index,
+       so the higher of two equal entries is never used.
+     - ``seed`` (the directed block), and the bench's own decoder in every
+       run.
+   * - SR-2
+     - high
+     - A self-clearing ``cache_clear`` was overwritten by the next transfer
+       before any block took it, and a sticky one would clear on every block.
+     - The register bit self-clears. The core keeps a pending clear that only
+       the next accepted block takes.
+     - ``config``.
+   * - SR-3
+     - high
+     - After a core reset alone, blocks were accepted before the register
+       file had sent the programmed configuration, so they used reset values.
+     - ``pix_ready`` stays low until the core has loaded a configuration, which
+       the register file sends whenever the core asks for one.
+     - ``reset_core``.
+   * - SR-4
+     - high
+     - The reset's assertion reached port outputs and plain flops with no
+       timing relation to ``clk``.
+     - Both resets are synchronized for assertion and release. Only the second
+       synchronizer flop gates the ports and resets the logic.
+     - The crossings check of the sign-off run and ``reset_core``.
+   * - SR-5
+     - medium
+     - After a core reset cut a block, the receiver took the next block's words
+       as part of the cut block.
+     - A new output ``syn_first`` marks each block's first word.
+     - ``reset_core``, ``reset_both``.
