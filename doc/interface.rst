@@ -186,9 +186,11 @@ follows.
 cleared after reset, until the core holds a configuration from the register
 file, while all sixteen block slots of the pixel buffer are in use, and while
 ``CONTROL.enable`` is 0 at a block boundary. A block that has started keeps
-being accepted when ``CONTROL.enable`` falls. At full rate the engine takes one
-block every 48 cycles, so ``pix_ready`` stays high for blocks sent back to back
-as long as the syntax stream is not held.
+being accepted when ``CONTROL.enable`` falls. The engine takes one block every
+48 cycles at eight lanes. Beats offered faster than that fill the sixteen slots,
+and ``pix_ready`` then falls until a slot is free. Blocks offered at the
+engine's rate or slower, with the syntax stream not held, never see
+``pix_ready`` low: the pixel buffer's bank conflicts are absorbed inside.
 
 Syntax stream
 -------------
@@ -408,12 +410,14 @@ but are acknowledged the same way. Reads of unused addresses return 0.
      - ``ESCAPE_SHIFT``
      - RW
      - 0x0000_0002
-     - bits 3:0, a write above 9 stores 9
+     - bits 3:0, a write above 9 stores 9 (only bits 3:0 of the write are
+       read, so 0x10 stores 0)
    * - 0x05
      - ``MAX_PASSES``
      - RW
      - 0x0000_0004
-     - bits 2:0, a write of 0 stores 1 and a write above 4 stores 4
+     - bits 2:0, a write of 0 stores 1 and a write above 4 stores 4 (only
+       bits 2:0 of the write are read)
    * - 0x06
      - ``STATUS``
      - RO
@@ -450,7 +454,9 @@ next block whose first beat is accepted takes the pending clear, which then
 ends. That block's header has ``cache_clear`` set, and the cache is emptied
 before its first escape is looked up. A later transfer that does not carry the
 bit leaves a pending clear in place. A clear that is still pending when
-``rst_n`` is asserted is dropped, since the reset empties the cache anyway.
+``rst_n`` is asserted is dropped, since the reset empties the cache anyway. A
+block that is cut by a misplaced ``pix_first`` passes the clear that it took on
+to the block that cut it.
 
 Resets
 ------
@@ -476,10 +482,10 @@ clocks running.
      - Sets the registers to their reset values and ends any transfer on the
        port without an acknowledge. The core keeps its configuration copy.
 
-While ``rst_n`` is asserted and until the color cache has been emptied and the
-core has loaded a configuration from the register file, ``pix_ready`` is low and
-no write is acknowledged. ``syn_valid`` falls within two ``clk`` cycles of
-``rst_n`` falling. A block whose syntax was cut by the reset ends without
+``pix_ready`` and ``syn_valid`` fall within two ``clk`` cycles of ``rst_n``
+falling, since the reset is synchronized before it gates them. From then until
+the color cache has been emptied and the core has loaded a configuration from
+the register file, ``pix_ready`` is low and no write is acknowledged. A block whose syntax was cut by the reset ends without
 ``syn_last``, and the next word after the reset is a first word, marked by
 ``syn_first``. A receiver discards an unfinished block when a word with
 ``syn_first`` arrives. Beats offered after the reset are discarded until one
@@ -487,7 +493,9 @@ carries ``pix_first``. The register file sends its whole contents to the core
 after the core leaves reset, so the first block after a core reset uses the
 programmed values.
 
-While ``reg_rst_n`` is asserted, ``reg_ack`` is low. A configuration transfer
+``reg_ack`` falls within two ``reg_clk`` cycles of ``reg_rst_n`` falling and
+stays low while the register reset lasts. A request that is raised as the
+register reset ends is acknowledged up to four cycles after it is raised. A configuration transfer
 that was in progress either completes in the core with the whole set that was
 sent, or is not loaded. When the register reset ends, the register file sends
 its reset values to the core. A write that had been requested but not
