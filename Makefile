@@ -1,0 +1,100 @@
+# Lovell-PCC build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := pcc
+BUILD_DIR ?= build/pcc
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+
+# Sources
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := RVT LVT SLVT
+MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+
+corner_libs = $(foreach vt,$(FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cells kept out of synthesis and repair
+# Fractional-drive cells crowd the pins, latches and scan flops are never inferred (the flops are swapped
+# for their scan twins later), and DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
+
+SDC_FUNC := constraints/func.sdc
+
+export TOP THREADS PLATFORM_DIR SYNTH_DIR RTL_FILES DONT_USE MACRO_LIBS
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SDC := $(SDC_FUNC)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export LEAK_PRICE ?= 0.15
+export EFFORT ?= medium
+export BUILD_DIR
+export NETLIST := $(SYNTH_DIR)/synth.v
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-faults versions clean
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/synth.v
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) Makefile
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Layout stages, each from the database of the one before
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/2_global_place.log flow/global_place.tcl
+
+$(BUILD_DIR)/3_resize.odb: $(BUILD_DIR)/2_global_place.odb flow/resize.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/3_resize.log flow/resize.tcl
+
+$(BUILD_DIR)/4_repair_timing.odb: $(BUILD_DIR)/3_resize.odb flow/repair_timing.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/4_repair_timing.log flow/repair_timing.tcl
+
+place: $(BUILD_DIR)/4_repair_timing.odb
+
+# Picture of the placed layout
+picture: $(BUILD_DIR)/placed.png
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_repair_timing.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_repair_timing.def PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+# Floorplan rules on the placed layout
+check-floorplan: $(BUILD_DIR)/4_repair_timing.odb
+	FLOORPLAN_DEF=$(BUILD_DIR)/4_repair_timing.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same rules on copies with planted faults, each of which must fail
+check-floorplan-faults: $(BUILD_DIR)/4_repair_timing.odb
+	tclsh scripts/check_floorplan_faults.tcl $(BUILD_DIR)/4_repair_timing.def
+
+versions:
+	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,29 @@
+# Lovell-PCC layout picture
+
+read_lef $::env(TECH_LEF)
+foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $file }
+read_def $::env(PICTURE_DEF)
+
+# Draw cells, macros, pins and the M9 mesh in a window of its own, with the registers of each unit in a colour
+# The display controls work only inside the window, so the drawing runs there and closes it.
+gui::show {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/M9" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    foreach {group patterns} {
+        0 {u_ingress.* u_pixel_buffer.*}
+        1 {u_engine.g_lane*}
+        2 {u_engine.g_entry* u_engine.central* u_engine.escape_selector*}
+        3 {u_engine.store* u_engine.seeder* u_engine.scheduler*}
+        4 {u_coder.*}
+        5 {u_regfile.* u_config_core.* u_*reset*}
+    } {
+        foreach pattern $patterns { select -type Inst -name $pattern -highlight $group }
+    }
+    gui::clear_selections
+    save_image -width 1200 $::env(PICTURE_PNG)
+} false
+puts "Wrote $::env(PICTURE_PNG)"
