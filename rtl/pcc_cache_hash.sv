@@ -15,7 +15,7 @@ module pcc_cache_hash
   assign component1 = quantized[19:10];
   assign component2 = quantized[29:20];
 
-  // q0 ^ rotl10(q1, 3) ^ rotl10(q2, 7)
+  // Mix rotated components
   assign index = component0 ^ {component1[6:0], component1[9:7]} ^ {component2[2:0], component2[9:3]};
 
 endmodule

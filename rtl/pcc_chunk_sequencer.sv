@@ -18,10 +18,11 @@ module pcc_chunk_sequencer
   output logic [2:0]               read_row_number,
   input  logic [BEAT_PIXELS*3-1:0] read_row_index,
   input  logic [BEAT_PIXELS-1:0]   read_row_escape,
-  input  logic [ENTRIES*3-1:0]     read_row_coded,
-  input  logic [3:0]               read_row_size,
   input  logic [2:0]               read_row_index_bits,
   input  logic                     read_row_copy_above,
+  output logic                     read_order_buffer,
+  input  logic [ENTRIES*3-1:0]     read_order_coded,
+  input  logic [3:0]               read_order_size,
 
   // Escape pair read
   output logic                     escape_pair_buffer,
@@ -42,10 +43,10 @@ module pcc_chunk_sequencer
   input  logic [15:0]              header_fields,
   input  logic [31:0]              header_reuse,
 
-  // Chunks to the packer, first bit at bit 63
+  // Chunks to the packer, first bit at bit 61
   output logic                     chunk_valid,
-  output logic [63:0]              chunk,
-  output logic [6:0]               chunk_length,
+  output logic [61:0]              chunk,
+  output logic [5:0]               chunk_length,
   output logic                     chunk_flush
 );
 
@@ -56,7 +57,7 @@ module pcc_chunk_sequencer
   localparam logic [4:0] FIRST_ESCAPE = 5'd13;
   localparam logic [4:0] LAST_ESCAPE = 5'd16;
   localparam logic [4:0] FINISH = 5'd17;
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   logic       active;
   logic       pointer;
@@ -64,7 +65,7 @@ module pcc_chunk_sequencer
   logic       issue_valid;
   logic [4:0] issue_item;
 
-  // Start when the block is mapped, and hold the escapes until their lookups are decided
+  // Issue items once mapped, escapes once decided
   always_comb begin
     if (active) begin
       issue_item = counter;
@@ -91,7 +92,7 @@ module pcc_chunk_sequencer
     end
   end
 
-  // Item pipeline
+  // Advance the items
   logic [STAGES:1] stage_valid;
   logic [4:0]      stage_item [1:STAGES];
   logic [STAGES:1] stage_buffer;
@@ -119,11 +120,12 @@ module pcc_chunk_sequencer
     end
   end
 
-  // Stage 1: read the row
+  // Read the row in stage 1
   logic row_load;
   assign row_load = stage_valid[1] && stage_item[1] >= FIRST_ROW && stage_item[1] < FIRST_ESCAPE;
   assign read_row_buffer = stage_buffer[1];
   assign read_row_number = stage_item[1][2:0] - FIRST_ROW[2:0];
+  assign read_order_buffer = stage_buffer[2];
 
   logic [47:0] row_chunk;
   logic [5:0]  row_length;
@@ -135,21 +137,21 @@ module pcc_chunk_sequencer
     .row_number       (read_row_number),
     .row_index        (read_row_index),
     .row_escape       (read_row_escape),
-    .coded            (read_row_coded),
-    .size             (read_row_size),
     .index_bits       (read_row_index_bits),
     .copy_above_enable(read_row_copy_above),
+    .coded            (read_order_coded),
+    .size             (read_order_size),
     .chunk            (row_chunk),
     .chunk_length     (row_length)
   );
 
-  // Stage 2: read the escape pair, which is the last read of the block
+  // Read escapes in stage 3, the block's last read
   logic escape_load;
-  assign escape_load = stage_valid[2] && stage_item[2] >= FIRST_ESCAPE && stage_item[2] <= LAST_ESCAPE;
-  assign escape_pair_buffer = stage_buffer[2];
-  assign escape_pair_index = stage_item[2][1:0] - FIRST_ESCAPE[1:0];
-  assign release_valid = stage_valid[2] && stage_item[2] == LAST_ESCAPE;
-  assign release_buffer = stage_buffer[2];
+  assign escape_load = stage_valid[3] && stage_item[3] >= FIRST_ESCAPE && stage_item[3] <= LAST_ESCAPE;
+  assign escape_pair_buffer = stage_buffer[3];
+  assign escape_pair_index = stage_item[3][1:0] - FIRST_ESCAPE[1:0];
+  assign release_valid = stage_valid[3] && stage_item[3] == LAST_ESCAPE;
+  assign release_buffer = stage_buffer[3];
 
   logic [61:0] escape_chunk;
   logic [5:0]  escape_length;
@@ -166,32 +168,32 @@ module pcc_chunk_sequencer
     .chunk_length(escape_length)
   );
 
-  // Stage 4: header and new entries
+  // Read header and entries last
   assign header_buffer = stage_buffer[STAGES];
   assign entry_pair_buffer = stage_buffer[STAGES];
   assign entry_pair_index = stage_item[STAGES][1:0] - FIRST_ENTRY[1:0];
 
-  // New entries go out as components 0, 1 and 2
+  // Send entries as components 0 to 2
   logic [PIXEL_BITS-1:0] first_entry;
   logic [PIXEL_BITS-1:0] second_entry;
   assign first_entry = entry_pair_colors[PIXEL_BITS-1:0];
   assign second_entry = entry_pair_colors[2*PIXEL_BITS-1:PIXEL_BITS];
 
-  logic [63:0] entry_chunk;
-  logic [6:0]  entry_length;
+  logic [61:0] entry_chunk;
+  logic [5:0]  entry_length;
   always_comb begin
     case (entry_pair_new)
       2'b01: begin
-        entry_chunk = {first_entry[9:0], first_entry[19:10], first_entry[29:20], 34'd0};
-        entry_length = 7'd30;
+        entry_chunk = {first_entry[9:0], first_entry[19:10], first_entry[29:20], 32'd0};
+        entry_length = 6'd30;
       end
       2'b10: begin
-        entry_chunk = {second_entry[9:0], second_entry[19:10], second_entry[29:20], 34'd0};
-        entry_length = 7'd30;
+        entry_chunk = {second_entry[9:0], second_entry[19:10], second_entry[29:20], 32'd0};
+        entry_length = 6'd30;
       end
       2'b11: begin
-        entry_chunk = {first_entry[9:0], first_entry[19:10], first_entry[29:20], second_entry[9:0], second_entry[19:10], second_entry[29:20], 4'd0};
-        entry_length = 7'd60;
+        entry_chunk = {first_entry[9:0], first_entry[19:10], first_entry[29:20], second_entry[9:0], second_entry[19:10], second_entry[29:20], 2'd0};
+        entry_length = 6'd60;
       end
       default: begin
         entry_chunk = '0;
@@ -200,24 +202,24 @@ module pcc_chunk_sequencer
     endcase
   end
 
-  // Pick the source of the stage-4 item
-  logic [63:0] next_chunk;
-  logic [6:0]  next_length;
+  // Pick the chunk source
+  logic [61:0] next_chunk;
+  logic [5:0]  next_length;
   logic [4:0]  final_item;
   assign final_item = stage_item[STAGES];
   always_comb begin
     if (final_item == HEADER) begin
-      next_chunk = {header_fields, header_reuse, 16'd0};
-      next_length = 7'd48;
+      next_chunk = {header_fields, header_reuse, 14'd0};
+      next_length = 6'd48;
     end else if (final_item < FIRST_ROW) begin
       next_chunk = entry_chunk;
       next_length = entry_length;
     end else if (final_item < FIRST_ESCAPE) begin
-      next_chunk = {row_chunk, 16'd0};
-      next_length = {1'b0, row_length};
+      next_chunk = {row_chunk, 14'd0};
+      next_length = row_length;
     end else if (final_item <= LAST_ESCAPE) begin
-      next_chunk = {escape_chunk, 2'd0};
-      next_length = {1'b0, escape_length};
+      next_chunk = escape_chunk;
+      next_length = escape_length;
     end else begin
       next_chunk = '0;
       next_length = '0;
@@ -227,7 +229,7 @@ module pcc_chunk_sequencer
   logic last_valid;
   logic last_flush;
   assign last_flush = final_item == FINISH;
-  assign last_valid = stage_valid[STAGES] && (next_length != 7'd0 || last_flush);
+  assign last_valid = stage_valid[STAGES] && (next_length != 6'd0 || last_flush);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -237,10 +239,11 @@ module pcc_chunk_sequencer
     end
   end
 
+  // Gate on the stage valid, which is early, and drop empty chunks
   logic chunk_clk;
   pcc_clock_gate u_chunk_gate (
     .clk        (clk),
-    .enable     (last_valid),
+    .enable     (stage_valid[STAGES]),
     .test_enable(scan_en),
     .gated_clk  (chunk_clk)
   );

@@ -34,24 +34,37 @@ module pcc_coder
   output logic                          syn_last
 );
 
-  // Blocks admitted and not yet sent, limited by the side FIFO of block ends
+  // Limit open blocks to the side FIFO of block ends
   localparam logic [3:0] OPEN_LIMIT = 4'd8;
 
   logic mapper_busy;
   logic escape_busy;
   logic [3:0] open_blocks;
+  logic       sweep_request;
+  logic [3:0] kept_open;
+  logic [3:0] next_open;
 
-  // Stop the coder clock when no block is open and no unit has work; it runs on
-  // while the admission is low so that the admission can rise after a sweep
+  // Stop the coder clock while no block is open and no unit has work. The
+  // enable comes from a register on the free clock because the gate sits early
+  // in the clock tree. A block start is counted on the free clock and opens the
+  // gate from the next cycle on.
   logic coder_clk;
+  logic coder_enable;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coder_enable <= 1'b1;
+    end else begin
+      coder_enable <= kept_open != 4'd0 || block_start || mapper_busy || escape_busy;
+    end
+  end
   pcc_clock_gate u_coder_gate (
     .clk        (clk),
-    .enable     (!core_rst_n || block_start || open_blocks != 4'd0 || mapper_busy || escape_busy || !coder_admit),
+    .enable     (coder_enable),
     .test_enable(scan_en),
     .gated_clk  (coder_clk)
   );
 
-  // Buffer status
+  // Track the state of both buffers
   logic       block_pointer;
   logic       row_pointer;
   logic [1:0] loaded;
@@ -64,6 +77,8 @@ module pcc_coder
   logic       escapes_done_buffer;
   logic       release_valid;
   logic       release_buffer;
+  logic       row_written;
+  logic       row_last;
 
   always_ff @(posedge coder_clk) begin
     if (!core_rst_n) begin
@@ -77,7 +92,7 @@ module pcc_coder
       if (res_block) begin
         block_pointer <= !block_pointer;
       end
-      if (res_row_valid && res_row == 3'd7) begin
+      if (row_last) begin
         row_pointer <= !row_pointer;
       end
       for (int b = 0; b < 2; b++) begin
@@ -86,7 +101,7 @@ module pcc_coder
         end else if (release_valid && release_buffer == b[0]) begin
           loaded[b] <= 1'b0;
         end
-        if (res_row_valid && res_row == 3'd7 && row_pointer == b[0]) begin
+        if (row_last && row_pointer == b[0]) begin
           full[b] <= 1'b1;
         end else if (release_valid && release_buffer == b[0]) begin
           full[b] <= 1'b0;
@@ -105,13 +120,14 @@ module pcc_coder
     end
   end
 
-  // Buffers
+  // Hold the results of two blocks
   logic                     entry_buffer;
   logic [2:0]               entry_index;
   logic [PIXEL_BITS-1:0]    entry_color;
-  logic [ENTRIES-1:0]       entry_used;
-  logic                     entry_tile_start;
-  logic                     entry_escapes;
+  logic                     block_buffer;
+  logic [ENTRIES-1:0]       block_used;
+  logic                     block_tile_start;
+  logic                     block_escapes;
   logic [31:0]              map_reuse;
   logic [ENTRIES*3-1:0]     map_coded;
   logic [ENTRIES-1:0]       map_new;
@@ -130,10 +146,11 @@ module pcc_coder
   logic [2:0]               read_row_number;
   logic [BEAT_PIXELS*3-1:0] read_row_index;
   logic [BEAT_PIXELS-1:0]   read_row_escape;
-  logic [ENTRIES*3-1:0]     read_row_coded;
-  logic [3:0]               read_row_size;
   logic [2:0]               read_row_index_bits;
   logic                     read_row_copy_above;
+  logic                     read_order_buffer;
+  logic [ENTRIES*3-1:0]     read_order_coded;
+  logic [3:0]               read_order_size;
   logic                     escape_pair_buffer;
   logic [1:0]               escape_pair_index;
   logic [2*PIXEL_BITS-1:0]  escape_pair_pixels;
@@ -150,6 +167,7 @@ module pcc_coder
 
   pcc_result_buffer u_buffer (
     .clk                (coder_clk),
+    .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .load_valid         (res_block),
     .load_buffer        (block_pointer),
@@ -157,11 +175,13 @@ module pcc_coder
     .load_tile_start    (res_tile_start),
     .load_config        (res_config),
     .row_valid          (res_row_valid),
-    .row_buffer         (row_pointer),
     .row_number         (res_row),
     .row_index          (res_index),
     .row_escape         (res_escape),
     .row_pixels         (res_pixels),
+    .row_buffer         (row_pointer),
+    .row_written        (row_written),
+    .row_last           (row_last),
     .map_write          (map_write),
     .map_write_buffer   (map_write_buffer),
     .map_reuse          (map_reuse),
@@ -175,9 +195,10 @@ module pcc_coder
     .entry_buffer       (entry_buffer),
     .entry_index        (entry_index),
     .entry_color        (entry_color),
-    .entry_used         (entry_used),
-    .entry_tile_start   (entry_tile_start),
-    .entry_escapes      (entry_escapes),
+    .block_buffer       (block_buffer),
+    .block_used         (block_used),
+    .block_tile_start   (block_tile_start),
+    .block_escapes      (block_escapes),
     .slot_buffer        (slot_buffer),
     .slot_index         (slot_index),
     .slot_color         (slot_color),
@@ -188,10 +209,11 @@ module pcc_coder
     .read_row_number    (read_row_number),
     .read_row_index     (read_row_index),
     .read_row_escape    (read_row_escape),
-    .read_row_coded     (read_row_coded),
-    .read_row_size      (read_row_size),
     .read_row_index_bits(read_row_index_bits),
     .read_row_copy_above(read_row_copy_above),
+    .read_order_buffer  (read_order_buffer),
+    .read_order_coded   (read_order_coded),
+    .read_order_size    (read_order_size),
     .escape_pair_buffer (escape_pair_buffer),
     .escape_pair_index  (escape_pair_index),
     .escape_pair_pixels (escape_pair_pixels),
@@ -207,7 +229,7 @@ module pcc_coder
     .header_reuse       (header_reuse)
   );
 
-  // Predictor match, coded order and predictor update
+  // Map the palette to coded order
   pcc_palette_mapper u_mapper (
     .clk             (coder_clk),
     .core_rst_n      (core_rst_n),
@@ -218,9 +240,10 @@ module pcc_coder
     .entry_buffer    (entry_buffer),
     .entry_index     (entry_index),
     .entry_color     (entry_color),
-    .entry_used      (entry_used),
-    .entry_tile_start(entry_tile_start),
-    .entry_escapes   (entry_escapes),
+    .block_buffer    (block_buffer),
+    .block_used      (block_used),
+    .block_tile_start(block_tile_start),
+    .block_escapes   (block_escapes),
     .map_write       (map_write),
     .map_write_buffer(map_write_buffer),
     .map_reuse       (map_reuse),
@@ -231,14 +254,14 @@ module pcc_coder
     .busy            (mapper_busy)
   );
 
-  // Cache lookups
+  // Look up the escapes
   logic sweeping;
   pcc_escape_coder u_escape (
     .sram_clk           (clk),
     .clk                (coder_clk),
     .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
-    .sweep_start        (block_start && block_start_clear),
+    .sweep_start        (sweep_request),
     .buffer_full        (full),
     .buffer_escaped     (escaped),
     .slot_buffer        (slot_buffer),
@@ -257,10 +280,10 @@ module pcc_coder
     .busy               (escape_busy)
   );
 
-  // Block syntax
+  // Sequence the block syntax
   logic        chunk_valid;
-  logic [63:0] chunk;
-  logic [6:0]  chunk_length;
+  logic [61:0] chunk;
+  logic [5:0]  chunk_length;
   logic        chunk_flush;
   pcc_chunk_sequencer u_sequencer (
     .clk                (coder_clk),
@@ -274,10 +297,11 @@ module pcc_coder
     .read_row_number    (read_row_number),
     .read_row_index     (read_row_index),
     .read_row_escape    (read_row_escape),
-    .read_row_coded     (read_row_coded),
-    .read_row_size      (read_row_size),
     .read_row_index_bits(read_row_index_bits),
     .read_row_copy_above(read_row_copy_above),
+    .read_order_buffer  (read_order_buffer),
+    .read_order_coded   (read_order_coded),
+    .read_order_size    (read_order_size),
     .escape_pair_buffer (escape_pair_buffer),
     .escape_pair_index  (escape_pair_index),
     .escape_pair_pixels (escape_pair_pixels),
@@ -297,7 +321,7 @@ module pcc_coder
     .chunk_flush        (chunk_flush)
   );
 
-  // Words
+  // Pack chunks into words
   logic        word_valid;
   logic [63:0] word;
   logic        word_last;
@@ -317,7 +341,7 @@ module pcc_coder
   logic [8:0] free_words;
   logic       block_sent;
   pcc_output_fifo u_fifo (
-    .sram_clk  (clk),
+    .free_clk  (clk),
     .clk       (coder_clk),
     .core_rst_n(core_rst_n),
     .scan_en   (scan_en),
@@ -333,39 +357,62 @@ module pcc_coder
     .syn_last  (syn_last)
   );
 
-  // Admission: room in the FIFO for every unpacked block plus one, at 16 words each
+  // Admit a block while the FIFO has 16 words for every unpacked block plus
+  // one, and a word more for the one that may go in this cycle. Work out the
+  // next state with and without a block start, which arrives late, and pick
+  // one at the end.
   logic [3:0] unpacked_blocks;
-  logic [3:0] next_open;
-  logic [3:0] next_unpacked;
-  logic [8:0] needed_words;
   logic       block_packed;
+  logic [3:0] kept_unpacked;
+  logic [3:0] next_unpacked;
+  logic [1:0] admit_after;
+  logic [1:0] idle_after;
+  logic       admit_allowed;
   assign block_packed = word_valid && word_last;
-  assign next_open = open_blocks + {3'd0, block_start} - {3'd0, block_sent};
-  assign next_unpacked = unpacked_blocks + {3'd0, block_start} - {3'd0, block_packed};
-  assign needed_words = {next_unpacked + 4'd1, 4'd0} + 9'd1;
+  assign kept_open = open_blocks - {3'd0, block_sent};
+  assign kept_unpacked = unpacked_blocks - {3'd0, block_packed};
+  assign admit_allowed = !sweeping && !sweep_request;
+  always_comb begin
+    for (int started = 0; started < 2; started++) begin
+      logic [3:0] open_count;
+      logic [3:0] unpacked_count;
+      logic [8:0] needed_words;
+      open_count = kept_open + 4'(started);
+      unpacked_count = kept_unpacked + 4'(started);
+      needed_words = {unpacked_count + 4'd1, 4'd0} + 9'd1;
+      admit_after[started] = admit_allowed && open_count < OPEN_LIMIT && free_words >= needed_words;
+      idle_after[started] = open_count == 4'd0;
+    end
+  end
+  assign next_open = kept_open + {3'd0, block_start};
+  assign next_unpacked = kept_unpacked + {3'd0, block_start};
 
-  always_ff @(posedge coder_clk) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       open_blocks <= '0;
       unpacked_blocks <= '0;
+      sweep_request <= 1'b0;
       coder_admit <= 1'b0;
       coder_idle <= 1'b1;
     end else begin
       open_blocks <= next_open;
       unpacked_blocks <= next_unpacked;
-      coder_admit <= !sweeping && !(block_start && block_start_clear) && next_open < OPEN_LIMIT && free_words >= needed_words;
-      coder_idle <= next_open == 4'd0;
+      sweep_request <= block_start && block_start_clear;
+      coder_admit <= admit_after[block_start] && !(block_start && block_start_clear);
+      coder_idle <= idle_after[block_start];
     end
   end
 
-  always_ff @(posedge coder_clk) begin
+  // Check the contract with the engine
+  always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!res_block || !loaded[block_pointer] || (release_valid && release_buffer == block_pointer));
-      assert (!res_row_valid || loaded[row_pointer]);
+      assert (!row_written || loaded[row_pointer]);
       assert (!block_start || coder_admit);
       assert (!(block_start && block_start_clear) || coder_idle);
-      assert (!res_row_valid || !full[row_pointer]);
+      assert (!row_written || !full[row_pointer]);
       assert (!block_start || open_blocks < OPEN_LIMIT);
+      assert (coder_enable || !word_valid);
     end
   end
 

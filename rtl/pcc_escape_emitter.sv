@@ -73,7 +73,7 @@ module pcc_escape_emitter
     record_present <= pair_present;
   end
 
-  // A hit is its flag and the cache index, a miss its flag and the color
+  // Form the records
   logic [30:0] record [2];
   logic [5:0]  record_length [2];
   for (genvar k = 0; k < 2; k++) begin : g_record

@@ -1,7 +1,7 @@
 // Output FIFO and syntax port
 
 module pcc_output_fifo (
-  input  logic        sram_clk,
+  input  logic        free_clk,
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -25,7 +25,7 @@ module pcc_output_fifo (
 
   localparam int SIDE_DEPTH = 8;
 
-  // Word counters modulo 512: accepted, written to the banks, read from the banks
+  // Count words modulo 512
   logic [8:0]  write_index;
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
@@ -33,7 +33,7 @@ module pcc_output_fifo (
   logic [7:0]  next_read_word;
   logic        write_phase;
 
-  // Two-word write stage, one word per bank
+  // Stage two words, one per bank
   logic [63:0] stage_word [2];
   logic [1:0]  stage_count;
   logic        write_now;
@@ -41,29 +41,29 @@ module pcc_output_fifo (
   assign write_now = write_phase && stage_count != 2'd0;
   assign next_write_address = write_pointer[7:1] + {6'd0, write_pointer[0]};
 
+  // Take words through a select rather than a gate, since the packer
+  // decides late in its cycle whether a word is out
   for (genvar b = 0; b < 2; b++) begin : g_stage
-    logic        stage_clk;
     logic [63:0] stage_register;
-    pcc_clock_gate u_stage_gate (
-      .clk        (clk),
-      .enable     (word_valid && write_index[0] == b[0]),
-      .test_enable(scan_en),
-      .gated_clk  (stage_clk)
-    );
-    always_ff @(posedge stage_clk) begin
-      stage_register <= word;
+    always_ff @(posedge clk) begin
+      if (word_valid && write_index[0] == b[0]) begin
+        stage_register <= word;
+      end
     end
     assign stage_word[b] = stage_register;
   end
 
-  // Block ends, as the index of their last word
+  // Queue block ends, the oldest apart
   logic [7:0] side_entry [SIDE_DEPTH];
+  logic [7:0] side_first;
   logic [2:0] side_head;
   logic [2:0] side_tail;
   logic [3:0] side_count;
   logic       side_push;
   logic       side_pop;
+  logic [2:0] side_following;
   assign side_push = word_valid && word_last;
+  assign side_following = side_head + 3'd1;
 
   logic side_clk;
   pcc_clock_gate u_side_gate (
@@ -76,23 +76,34 @@ module pcc_output_fifo (
     side_entry[side_tail] <= write_index[7:0];
   end
 
-  // Words on their way out: in flight from the banks, in the read registers, in the output register
+  // Update the oldest without a gate, since a pop is known late in its cycle
+  always_ff @(posedge clk) begin
+    if (side_pop && side_count > 4'd1) begin
+      side_first <= side_entry[side_following];
+    end else if (side_push && (side_count == 4'd0 || side_pop)) begin
+      side_first <= write_index[7:0];
+    end
+  end
+
+  // Track words on their way out
   logic [1:0]  flight_word;
   logic [1:0]  flight_last;
   logic        flight_first_bank;
   logic [1:0]  held_word;
   logic [1:0]  held_last;
   logic        held_first_bank;
-  logic [1:0]  out_valid;
-  logic [63:0] out_data0;
-  logic [63:0] out_data1;
-  logic [1:0]  out_first;
-  logic [1:0]  out_last;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_first;
+  logic        port_last;
+  logic        queue_valid;
+  logic [63:0] queue_data;
+  logic        queue_first;
+  logic        queue_last;
   logic        after_last;
   logic [2:0]  downstream;
-  assign downstream = {2'b00, flight_word[0]} + {2'b00, flight_word[1]} + {2'b00, held_word[0]} + {2'b00, held_word[1]} + {2'b00, out_valid[0]} + {2'b00, out_valid[1]};
 
-  // Read up to two words when the port is free and the words fit downstream
+  // Read up to two words that fit
   logic [8:0] readable;
   logic [1:0] read_count;
   logic       read_now;
@@ -109,14 +120,14 @@ module pcc_output_fifo (
   end
   assign read_now = read_count != 2'd0;
 
-  // Mark the last word of a block as it is read
+  // Mark last words as they are read
   logic first_last;
   logic second_last;
-  assign first_last = side_count != 4'd0 && side_entry[side_head] == read_pointer[7:0];
-  assign second_last = side_count != 4'd0 && side_entry[side_head] == next_read_word && read_count == 2'd2;
+  assign first_last = side_count != 4'd0 && side_first == read_pointer[7:0];
+  assign second_last = side_count != 4'd0 && side_first == next_read_word && read_count == 2'd2;
   assign side_pop = read_now && (first_last || second_last);
 
-  // Banks: word w in bank w[0] at address w[7:1]
+  // Put word w in bank w[0] at w[7:1]
   logic [63:0] read_data [2];
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       bank_write;
@@ -134,7 +145,7 @@ module pcc_output_fifo (
       end
     end
     pcc_sram_128x64 u_fifo (
-      .clk   (sram_clk),
+      .clk   (free_clk),
       .enable(bank_write || bank_read),
       .write (bank_write),
       .addr  (bank_address),
@@ -143,127 +154,130 @@ module pcc_output_fifo (
     );
   end
 
-  // Move words from the read registers into the output register in order
-  logic        consume;
-  logic [1:0]  kept;
+  // Order the held words
   logic [1:0]  held_count;
-  logic [1:0]  moved;
   logic        second_bank;
   logic [63:0] held_first_data;
   logic [63:0] held_second_data;
   logic        held_first_last;
   logic        held_second_last;
-  assign consume = out_valid[0] && syn_ready;
-  assign kept = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} - {1'b0, consume};
   assign held_count = {1'b0, held_word[0]} + {1'b0, held_word[1]};
   assign second_bank = !held_first_bank;
   assign held_first_data = read_data[held_first_bank];
   assign held_second_data = read_data[second_bank];
   assign held_first_last = held_last[held_first_bank];
   assign held_second_last = held_last[second_bank];
+
+  // Work out the next state with the port word kept (0) and taken (1), and let
+  // the ready input pick one at the very end, since it arrives late
+  logic [1:0]  kept [2];
+  logic [1:0]  moved [2];
+  logic [1:0]  next_valid [2];
+  logic [63:0] next_data0 [2];
+  logic [63:0] next_data1 [2];
+  logic [1:0]  next_first [2];
+  logic [1:0]  next_last [2];
+  logic [1:0]  remaining [2];
+  logic        next_after_last [2];
   always_comb begin
-    if (held_count > 2'd2 - kept) begin
-      moved = 2'd2 - kept;
+    for (int x = 0; x < 2; x++) begin
+      kept[x] = {1'b0, port_valid} + {1'b0, queue_valid};
+      if (x == 1 && port_valid) begin
+        kept[x] = kept[x] - 2'd1;
+      end
+      moved[x] = (held_count > 2'd2 - kept[x]) ? 2'd2 - kept[x] : held_count;
+
+      // Fill slot 0
+      next_valid[x][0] = kept[x] != 2'd0 || moved[x] != 2'd0;
+      if (x == 0 && port_valid) begin
+        next_data0[x] = port_data;
+        next_first[x][0] = port_first;
+        next_last[x][0] = port_last;
+      end else if (x == 1 && queue_valid) begin
+        next_data0[x] = queue_data;
+        next_first[x][0] = queue_first;
+        next_last[x][0] = queue_last;
+      end else begin
+        next_data0[x] = held_first_data;
+        next_first[x][0] = after_last;
+        next_last[x][0] = held_first_last;
+      end
+
+      // Fill slot 1
+      if (kept[x] == 2'd2) begin
+        next_valid[x][1] = 1'b1;
+        next_data1[x] = queue_data;
+        next_first[x][1] = queue_first;
+        next_last[x][1] = queue_last;
+      end else if (kept[x] == 2'd1) begin
+        next_valid[x][1] = moved[x] != 2'd0;
+        next_data1[x] = held_first_data;
+        next_first[x][1] = after_last;
+        next_last[x][1] = held_first_last;
+      end else begin
+        next_valid[x][1] = moved[x] == 2'd2;
+        next_data1[x] = held_second_data;
+        next_first[x][1] = held_first_last;
+        next_last[x][1] = held_second_last;
+      end
+
+      // Keep the unmoved held words
+      remaining[x] = held_word;
+      if (moved[x] != 2'd0) begin
+        remaining[x][held_first_bank] = 1'b0;
+      end
+      if (moved[x] == 2'd2) begin
+        remaining[x][second_bank] = 1'b0;
+      end
+      next_after_last[x] = after_last;
+      if (moved[x] == 2'd1) begin
+        next_after_last[x] = held_first_last;
+      end else if (moved[x] == 2'd2) begin
+        next_after_last[x] = held_second_last;
+      end
+    end
+  end
+
+  // Load the output register every cycle. Slot 0 drives the port from the
+  // free clock, so that no gate delay adds to the output time.
+  logic take;
+  assign take = syn_ready;
+  always_ff @(posedge free_clk) begin
+    if (!core_rst_n) begin
+      port_valid <= 1'b0;
     end else begin
-      moved = held_count;
+      port_valid <= next_valid[take][0];
     end
+    port_data <= next_data0[take];
+    port_first <= next_first[take][0];
+    port_last <= next_last[take][0];
   end
-
-  // Held words that stay for a later cycle
-  logic [1:0] remaining;
-  always_comb begin
-    remaining = held_word;
-    if (moved != 2'd0) begin
-      remaining[held_first_bank] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      queue_valid <= 1'b0;
+    end else begin
+      queue_valid <= next_valid[take][1];
     end
-    if (moved == 2'd2) begin
-      remaining[second_bank] = 1'b0;
-    end
+    queue_data <= next_data1[take];
+    queue_first <= next_first[take][1];
+    queue_last <= next_last[take][1];
   end
 
-  // Output register slot 0 drives the port
-  logic        load_slot0;
-  logic        load_slot1;
-  logic [63:0] slot0_data;
-  logic [63:0] slot1_data;
-  logic        slot0_first;
-  logic        slot1_first;
-  logic        slot0_last;
-  logic        slot1_last;
-  logic        slot0_valid;
-  logic        slot1_valid;
-  always_comb begin
-    load_slot0 = consume || !out_valid[0];
-    slot0_valid = out_valid[0];
-    slot0_data = out_data1;
-    slot0_first = out_first[1];
-    slot0_last = out_last[1];
-    load_slot1 = 1'b0;
-    slot1_valid = out_valid[1];
-    slot1_data = held_first_data;
-    slot1_first = after_last;
-    slot1_last = held_first_last;
-    case (kept)
-      2'd0: begin
-        slot0_valid = moved != 2'd0;
-        slot0_data = held_first_data;
-        slot0_first = after_last;
-        slot0_last = held_first_last;
-        load_slot1 = 1'b1;
-        slot1_valid = moved == 2'd2;
-        slot1_data = held_second_data;
-        slot1_first = held_first_last;
-        slot1_last = held_second_last;
-      end
-      2'd1: begin
-        slot0_valid = 1'b1;
-        load_slot1 = 1'b1;
-        slot1_valid = moved != 2'd0;
-      end
-      default: begin
-        slot0_valid = 1'b1;
-      end
-    endcase
-  end
-
-  logic        slot0_clk;
-  logic        slot1_clk;
-  pcc_clock_gate u_slot0_gate (
-    .clk        (clk),
-    .enable     (load_slot0),
-    .test_enable(scan_en),
-    .gated_clk  (slot0_clk)
-  );
-  always_ff @(posedge slot0_clk) begin
-    out_data0 <= slot0_data;
-    out_first[0] <= slot0_first;
-    out_last[0] <= slot0_last;
-  end
-  pcc_clock_gate u_slot1_gate (
-    .clk        (clk),
-    .enable     (load_slot1),
-    .test_enable(scan_en),
-    .gated_clk  (slot1_clk)
-  );
-  always_ff @(posedge slot1_clk) begin
-    out_data1 <= slot1_data;
-    out_first[1] <= slot1_first;
-    out_last[1] <= slot1_last;
-  end
-
-  // Control
+  // Update the control
+  logic [1:0] next_remaining;
+  assign next_remaining = remaining[take];
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_index <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       write_phase <= 1'b0;
+      downstream <= '0;
       side_head <= '0;
       side_tail <= '0;
       side_count <= '0;
       flight_word <= '0;
       held_word <= '0;
-      out_valid <= '0;
       after_last <= 1'b1;
     end else begin
       write_phase <= !write_phase;
@@ -272,56 +286,63 @@ module pcc_output_fifo (
         write_pointer <= write_pointer + {7'd0, stage_count};
       end
       read_pointer <= read_pointer + {7'd0, read_count};
+      downstream <= downstream + {1'b0, read_count} - {2'b00, take && port_valid};
       side_tail <= side_tail + {2'd0, side_push};
       side_head <= side_head + {2'd0, side_pop};
       side_count <= side_count + {3'd0, side_push} - {3'd0, side_pop};
 
-      // Reads land in the read registers one cycle after they leave flight
+      // Land reads a cycle later
       flight_word[read_pointer[0]] <= read_now;
       flight_word[!read_pointer[0]] <= read_count == 2'd2;
       flight_last[read_pointer[0]] <= first_last;
       flight_last[!read_pointer[0]] <= second_last;
       flight_first_bank <= read_pointer[0];
 
-      // Held words leave in order, landing words join behind them
-      held_word <= remaining | flight_word;
+      // Queue landing words behind held ones
+      held_word <= next_remaining | flight_word;
       for (int b = 0; b < 2; b++) begin
-        if (!remaining[b]) begin
+        if (!next_remaining[b]) begin
           held_last[b] <= flight_last[b];
         end
       end
-      if (remaining == 2'b00) begin
+      if (next_remaining == 2'b00) begin
         held_first_bank <= flight_first_bank;
-      end else if (!remaining[held_first_bank]) begin
+      end else if (!next_remaining[held_first_bank]) begin
         held_first_bank <= second_bank;
       end
-
-      out_valid <= {slot1_valid, slot0_valid};
-      if (moved != 2'd0) begin
-        after_last <= (moved == 2'd2) ? held_second_last : held_first_last;
-      end
+      after_last <= next_after_last[take];
     end
   end
 
-  // Port from registers
-  assign syn_valid = out_valid[0] && core_rst_n;
-  assign syn_data = out_data0;
-  assign syn_first = out_first[0];
-  assign syn_last = out_last[0];
-  assign block_sent = consume && out_last[0];
+  // Drive the port from registers
+  assign syn_valid = port_valid && core_rst_n;
+  assign syn_data = port_data;
+  assign syn_first = port_first;
+  assign syn_last = port_last;
 
-  // Room left in the banks and the write stage
+  // Report block ends a cycle late, keeping the ready input off the admission
+  always_ff @(posedge free_clk) begin
+    if (!core_rst_n) begin
+      block_sent <= 1'b0;
+    end else begin
+      block_sent <= syn_ready && port_valid && port_last;
+    end
+  end
+
+  // Report the room left
   logic [8:0] occupancy;
   assign occupancy = write_index - read_pointer;
   assign free_words = 9'd256 - occupancy;
 
+  // Check the invariants
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (occupancy <= 9'd256);
       assert (stage_count != 2'd2 || !word_valid || write_now);
       assert (side_count < 4'd8 || !side_push || side_pop);
       assert (!(first_last && second_last && read_count == 2'd2));
-      assert ((flight_word & remaining) == 2'b00);
+      assert ((flight_word & next_remaining) == 2'b00);
+      assert (downstream == {2'b00, flight_word[0]} + {2'b00, flight_word[1]} + {2'b00, held_word[0]} + {2'b00, held_word[1]} + {2'b00, port_valid} + {2'b00, queue_valid});
     end
   end
 

@@ -5,10 +5,10 @@ module pcc_packer (
   input  logic        core_rst_n,
   input  logic        scan_en,
 
-  // Chunks, first bit at bit 63
+  // Chunks, first bit at bit 61
   input  logic        chunk_valid,
-  input  logic [63:0] chunk,
-  input  logic [6:0]  chunk_length,
+  input  logic [61:0] chunk,
+  input  logic [5:0]  chunk_length,
   input  logic        chunk_flush,
 
   // Words to the output FIFO
@@ -17,15 +17,15 @@ module pcc_packer (
   output logic        word_last
 );
 
-  // Pending bits, first at bit 63; a full word stays until the next chunk or the flush
+  // Keep a full word until the next chunk or the flush, so that the flush marks it
   logic [63:0] pending;
   logic [6:0]  pending_length;
 
   logic [127:0] window;
   logic [7:0]   total;
   logic         overflow;
-  assign window = {pending, 64'd0} | ({chunk, 64'd0} >> pending_length);
-  assign total = {1'b0, pending_length} + {1'b0, chunk_length};
+  assign window = {pending, 64'd0} | ({chunk, 66'd0} >> pending_length);
+  assign total = {1'b0, pending_length} + {2'b00, chunk_length};
   assign overflow = total > 8'd64;
 
   assign word_valid = chunk_valid && (chunk_flush || overflow);

@@ -16,9 +16,12 @@ module pcc_palette_mapper
   output logic                  entry_buffer,
   output logic [2:0]            entry_index,
   input  logic [PIXEL_BITS-1:0] entry_color,
-  input  logic [ENTRIES-1:0]    entry_used,
-  input  logic                  entry_tile_start,
-  input  logic                  entry_escapes,
+
+  // Block read
+  output logic                  block_buffer,
+  input  logic [ENTRIES-1:0]    block_used,
+  input  logic                  block_tile_start,
+  input  logic                  block_escapes,
 
   // Mapping results
   output logic                  map_write,
@@ -32,38 +35,47 @@ module pcc_palette_mapper
   output logic                  busy
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     MATCH,
-    REMAP,
+    WAIT,
+    COUNT,
+    ORDER,
     UPDATE
   } phase_t;
 
-  phase_t                      phase;
-  logic                        pointer;
-  logic                        update_buffer;
-  logic [2:0]                  counter;
-  logic [2:0]                  last_operation;
-  logic [PIXEL_BITS-1:0]       operand;
-  logic                        compare_valid;
-  logic [2:0]                  compare_entry;
-  logic [ENTRIES-1:0]          matched;
-  logic [4:0]                  position [ENTRIES];
-  logic [ENTRIES-1:0]          reused;
-  logic [2:0]                  rank [ENTRIES];
-  logic                        apply_valid;
-  logic [2:0]                  apply_position;
-  logic [4:0]                  apply_last;
-  logic                        match_found;
-  logic [4:0]                  match_position;
+  phase_t                phase;
+  logic                  pointer;
+  logic                  update_buffer;
+  logic [2:0]            counter;
+  logic [2:0]            last_operation;
+  logic [PIXEL_BITS-1:0] operand;
+  logic                  compare_valid;
+  logic [ENTRIES-1:0]    matched;
+  logic [4:0]            position [ENTRIES];
+  logic [ENTRIES-1:0]    used;
+  logic [ENTRIES-1:0]    hit;
+  logic                  tile_start;
+  logic                  escapes;
+  logic [2:0]            rank [ENTRIES];
+  logic                  apply_valid;
+  logic [2:0]            apply_position;
+  logic [4:0]            apply_last;
+  logic                  match_found;
+  logic [4:0]            match_position;
 
-  // Control
+  // Match as soon as the palette is in, count once the rows are in
   logic start;
-  logic remap;
+  logic capture;
+  logic count;
+  logic order;
   assign start = phase == IDLE && buffer_loaded[pointer] && !buffer_mapped[pointer];
-  assign remap = phase == REMAP && !compare_valid && buffer_full[pointer];
+  assign capture = phase == WAIT && !compare_valid && buffer_full[pointer];
+  assign count = phase == COUNT;
+  assign order = phase == ORDER;
+  assign block_buffer = pointer;
 
-  // Entry of the current update operation
+  // Find the entry of each update
   logic [2:0] operation_entry;
   always_comb begin
     operation_entry = '0;
@@ -74,7 +86,7 @@ module pcc_palette_mapper
     end
   end
 
-  // Palette read
+  // Read the palette
   assign entry_buffer = (phase == UPDATE) ? update_buffer : pointer;
   always_comb begin
     case (phase)
@@ -84,7 +96,7 @@ module pcc_palette_mapper
     endcase
   end
 
-  // Sequence
+  // Step through the phases
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       phase <= IDLE;
@@ -105,15 +117,21 @@ module pcc_palette_mapper
         MATCH: begin
           counter <= counter + 3'd1;
           if (counter == 3'd7) begin
-            phase <= REMAP;
+            phase <= WAIT;
           end
         end
-        REMAP: begin
-          if (remap) begin
-            phase <= UPDATE;
-            pointer <= !pointer;
-            counter <= '0;
+        WAIT: begin
+          if (capture) begin
+            phase <= COUNT;
           end
+        end
+        COUNT: begin
+          phase <= ORDER;
+        end
+        ORDER: begin
+          phase <= UPDATE;
+          pointer <= !pointer;
+          counter <= '0;
         end
         UPDATE: begin
           counter <= counter + 3'd1;
@@ -121,11 +139,14 @@ module pcc_palette_mapper
             phase <= IDLE;
           end
         end
+        default: begin
+          phase <= IDLE;
+        end
       endcase
     end
   end
 
-  // Operand for the match and the update
+  // Load the operand
   logic operand_clk;
   pcc_clock_gate u_operand_gate (
     .clk        (clk),
@@ -135,12 +156,11 @@ module pcc_palette_mapper
   );
   always_ff @(posedge operand_clk) begin
     operand <= entry_color;
-    compare_entry <= entry_index;
     apply_position <= counter;
-    apply_last <= reused[operation_entry] ? position[operation_entry] : 5'd31;
+    apply_last <= hit[operation_entry] ? position[operation_entry] : 5'd31;
   end
 
-  // Match results
+  // Shift in the match results
   logic match_clk;
   pcc_clock_gate u_match_gate (
     .clk        (clk),
@@ -149,36 +169,81 @@ module pcc_palette_mapper
     .gated_clk  (match_clk)
   );
   always_ff @(posedge match_clk) begin
-    matched[compare_entry] <= match_found;
-    position[compare_entry] <= match_position;
+    matched <= {match_found, matched[ENTRIES-1:1]};
+    for (int e = 0; e < ENTRIES - 1; e++) begin
+      position[e] <= position[e+1];
+    end
+    position[ENTRIES-1] <= match_position;
   end
 
-  // Coded order: reused entries in predictor order, then new entries in entry order
-  logic [ENTRIES-1:0]  hit;
-  logic [3:0]          reused_count;
-  logic [3:0]          size;
-  logic [3:0]          symbols;
-  logic [2:0]          coded [ENTRIES];
-  always_comb begin
-    hit = matched & entry_used & {ENTRIES{!entry_tile_start}};
-    reused_count = '0;
-    size = '0;
+  // Take the used entries
+  logic               capture_clk;
+  pcc_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+  logic [ENTRIES-1:0] earlier [ENTRIES];
+  always_ff @(posedge capture_clk) begin
+    used <= block_used;
+    hit <= matched & block_used & {ENTRIES{!block_tile_start}};
+    tile_start <= block_tile_start;
+    escapes <= block_escapes;
     for (int e = 0; e < ENTRIES; e++) begin
-      reused_count = reused_count + {3'b000, hit[e]};
-      size = size + {3'b000, entry_used[e]};
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic [3:0] order;
-      order = hit[e] ? 4'd0 : reused_count;
       for (int f = 0; f < ENTRIES; f++) begin
-        if (hit[e] && hit[f] && position[f] < position[e]) begin
-          order = order + 4'd1;
-        end
-        if (!hit[e] && f < e && entry_used[f] && !hit[f]) begin
-          order = order + 4'd1;
+        if (f != e) begin
+          earlier[e][f] <= position[f] < position[e];
         end
       end
-      coded[e] = order[2:0];
+    end
+  end
+
+  // Count the entries ahead of each
+  logic [3:0]         hit_count;
+  logic [3:0]         used_count;
+  logic [2:0]         ahead [ENTRIES];
+  always_comb begin
+    hit_count = '0;
+    used_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_count = hit_count + {3'b000, hit[e]};
+      used_count = used_count + {3'b000, used[e]};
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      ahead[e] = '0;
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (f != e && hit[e] && hit[f] && earlier[e][f]) begin
+          ahead[e] = ahead[e] + 3'd1;
+        end
+        if (!hit[e] && f < e && used[f] && !hit[f]) begin
+          ahead[e] = ahead[e] + 3'd1;
+        end
+      end
+    end
+  end
+
+  logic               count_clk;
+  logic [2:0]         reused_count;
+  logic [3:0]         size;
+  logic [2:0]         counted_ahead [ENTRIES];
+  pcc_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+  always_ff @(posedge count_clk) begin
+    reused_count <= hit_count[2:0];
+    size <= used_count;
+    counted_ahead <= ahead;
+  end
+
+  // Order reused entries first, by predictor position, then new ones
+  logic [2:0] coded [ENTRIES];
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      coded[e] = hit[e] ? counted_ahead[e] : reused_count + counted_ahead[e];
     end
   end
 
@@ -191,8 +256,9 @@ module pcc_palette_mapper
     end
   end
 
-  // Index width from the symbol count
-  assign symbols = size + {3'b000, entry_escapes};
+  // Size the index field
+  logic [3:0] symbols;
+  assign symbols = size + {3'b000, escapes};
   always_comb begin
     if (symbols > 4'd8) begin
       map_index_bits = 3'd4;
@@ -211,25 +277,24 @@ module pcc_palette_mapper
     assign map_coded[3*e +: 3] = coded[e];
   end
 
-  assign map_write = remap;
+  assign map_write = order;
   assign map_write_buffer = pointer;
-  assign map_new = entry_used & ~hit;
+  assign map_new = used & ~hit;
   assign map_size = size;
 
   // Keep the order for the update
   logic order_clk;
   pcc_clock_gate u_order_gate (
     .clk        (clk),
-    .enable     (remap),
+    .enable     (order),
     .test_enable(scan_en),
     .gated_clk  (order_clk)
   );
   always_ff @(posedge order_clk) begin
     update_buffer <= pointer;
-    reused <= hit;
     last_operation <= size[2:0] - 3'd1;
     for (int e = 0; e < ENTRIES; e++) begin
-      rank[e] <= entry_used[e] ? coded[e] : 3'd7;
+      rank[e] <= used[e] ? coded[e] : 3'd7;
     end
   end
 
@@ -240,7 +305,7 @@ module pcc_palette_mapper
     .operand        (operand),
     .match_found    (match_found),
     .match_position (match_position),
-    .clear          (remap && entry_tile_start),
+    .clear          (order && tile_start),
     .update         (apply_valid),
     .update_position(apply_position),
     .update_last    (apply_last)

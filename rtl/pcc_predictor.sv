@@ -26,7 +26,7 @@ module pcc_predictor
   logic [DEPTH-1:0]      moving;
   logic [DEPTH-1:0]      next_valid;
 
-  // Entries from the update position to the last one take the operand or their neighbour
+  // Select the entries that move
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       moving[i] = update && i >= int'(update_position) && i <= int'(update_last);
@@ -61,7 +61,7 @@ module pcc_predictor
     assign color[i] = color_register;
   end
 
-  // Valid flags
+  // Update the valid flags
   logic valid_clk;
   pcc_clock_gate u_valid_gate (
     .clk        (clk),
@@ -81,7 +81,7 @@ module pcc_predictor
     end
   end
 
-  // Compare every entry with the operand
+  // Compare every entry
   logic [DEPTH-1:0] equal;
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -90,7 +90,7 @@ module pcc_predictor
   end
   assign match_found = |equal;
 
-  // Encode the match, which is unique because the list holds distinct colors
+  // Encode the match, unique since the colors are distinct
   always_comb begin
     match_position = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -100,6 +100,7 @@ module pcc_predictor
     end
   end
 
+  // Check the invariants
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(clear && update));

@@ -8,16 +8,12 @@ module pcc_quantizer
   output logic [PIXEL_BITS-1:0] quantized
 );
 
-  // Round half up: drop shift-1 bits, then halve with the last of them as carry
+  // Round half up: shift the component with one extra bit below it, then add
+  // the last bit shifted out, which is 0 for a shift of 0
   for (genvar c = 0; c < 3; c++) begin : g_component
-    logic [COMPONENT_BITS-1:0] component;
-    logic [COMPONENT_BITS-1:0] truncated;
-    logic [COMPONENT_BITS-1:0] rounded;
-
-    assign component = pixel[COMPONENT_BITS*c +: COMPONENT_BITS];
-    assign truncated = component >> (shift - 4'd1);
-    assign rounded = (truncated >> 1) + {{(COMPONENT_BITS-1){1'b0}}, truncated[0]};
-    assign quantized[COMPONENT_BITS*c +: COMPONENT_BITS] = (shift == 4'd0) ? component : rounded;
+    logic [COMPONENT_BITS:0] shifted;
+    assign shifted = {pixel[COMPONENT_BITS*c +: COMPONENT_BITS], 1'b0} >> shift;
+    assign quantized[COMPONENT_BITS*c +: COMPONENT_BITS] = shifted[COMPONENT_BITS:1] + {{(COMPONENT_BITS-1){1'b0}}, shifted[0]};
   end
 
 endmodule

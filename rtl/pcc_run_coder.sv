@@ -7,15 +7,15 @@ module pcc_run_coder
   input  logic                     core_rst_n,
   input  logic                     scan_en,
 
-  // One row of the block, in raster order
+  // One row in raster order, and the coded order a cycle later
   input  logic                     load,
   input  logic [2:0]               row_number,
   input  logic [BEAT_PIXELS*3-1:0] row_index,
   input  logic [BEAT_PIXELS-1:0]   row_escape,
-  input  logic [ENTRIES*3-1:0]     coded,
-  input  logic [3:0]               size,
   input  logic [2:0]               index_bits,
   input  logic                     copy_above_enable,
+  input  logic [ENTRIES*3-1:0]     coded,
+  input  logic [3:0]               size,
 
   // The row's runs, first bit at bit 47
   output logic [47:0]              chunk,
@@ -28,35 +28,43 @@ module pcc_run_coder
 
   logic segment_valid;
   logic field_valid;
+  logic merge_valid;
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       segment_valid <= 1'b0;
       field_valid <= 1'b0;
+      merge_valid <= 1'b0;
     end else begin
       segment_valid <= load;
       field_valid <= segment_valid;
+      merge_valid <= field_valid;
     end
   end
 
-  // Coded index of each pixel, escapes taking index n
-  logic [3:0] symbol [BEAT_PIXELS];
+  // Compare entries rather than coded indices, which are equal alike
+  logic [3:0]             key [BEAT_PIXELS];
+  logic [3:0]             current [BEAT_PIXELS];
+  logic [BEAT_PIXELS-1:0] same_above;
+  logic [BEAT_PIXELS-1:1] same_left;
   always_comb begin
-    for (int p = 0; p < BEAT_PIXELS; p++) begin
-      if (row_escape[p]) begin
-        symbol[p] = size;
-      end else begin
-        symbol[p] = {1'b0, coded[3*row_index[3*p +: 3] +: 3]};
+    for (int c = 0; c < BEAT_PIXELS; c++) begin
+      key[c] = row_escape[c] ? 4'b1000 : {1'b0, row_index[3*c +: 3]};
+    end
+    for (int c = 0; c < BEAT_PIXELS; c++) begin
+      same_above[c] = key[c] == current[c];
+      if (c > 0) begin
+        same_left[c] = key[c] == key[c-1];
       end
     end
   end
 
-  // Keep the row and the row above it
-  logic       row_clk;
-  logic [3:0] current [BEAT_PIXELS];
-  logic [3:0] above [BEAT_PIXELS];
-  logic       reversed;
-  logic       copy_allowed;
-  logic [2:0] row_index_bits;
+  // Keep the row for the next
+  logic                   row_clk;
+  logic [BEAT_PIXELS-1:0] equal_above;
+  logic [BEAT_PIXELS-1:1] equal_left;
+  logic                   reversed;
+  logic                   copy_allowed;
+  logic [2:0]             row_index_bits;
   pcc_clock_gate u_row_gate (
     .clk        (clk),
     .enable     (load),
@@ -64,46 +72,60 @@ module pcc_run_coder
     .gated_clk  (row_clk)
   );
   always_ff @(posedge row_clk) begin
-    current <= symbol;
-    above <= current;
+    current <= key;
+    equal_above <= same_above;
+    equal_left <= same_left;
     reversed <= row_number[0];
     copy_allowed <= copy_above_enable && row_number != 3'd0;
     row_index_bits <= index_bits;
   end
 
-  // Snake order: odd rows run from column 7 to 0
-  logic [3:0] scan [BEAT_PIXELS];
-  logic [3:0] scan_above [BEAT_PIXELS];
+  // Map to coded indices
+  logic [3:0] symbol [BEAT_PIXELS];
   always_comb begin
-    for (int k = 0; k < BEAT_PIXELS; k++) begin
-      scan[k] = reversed ? current[BEAT_PIXELS-1-k] : current[k];
-      scan_above[k] = reversed ? above[BEAT_PIXELS-1-k] : above[k];
+    for (int c = 0; c < BEAT_PIXELS; c++) begin
+      if (current[c][3]) begin
+        symbol[c] = size;
+      end else begin
+        symbol[c] = {1'b0, coded[3*current[c][2:0] +: 3]};
+      end
     end
   end
 
-  // Greedy runs within the row
-  logic [BEAT_PIXELS-1:0] starts;
+  // Reverse the odd rows
+  logic [3:0]             scan [BEAT_PIXELS];
+  logic [BEAT_PIXELS-1:0] scan_above;
+  logic [BEAT_PIXELS-1:0] scan_previous;
+  always_comb begin
+    scan_previous[0] = 1'b0;
+    for (int k = 0; k < BEAT_PIXELS; k++) begin
+      scan[k] = reversed ? symbol[BEAT_PIXELS-1-k] : symbol[k];
+      scan_above[k] = copy_allowed && (reversed ? equal_above[BEAT_PIXELS-1-k] : equal_above[k]);
+      if (k > 0) begin
+        scan_previous[k] = reversed ? equal_left[BEAT_PIXELS-k] : equal_left[k];
+      end
+    end
+  end
+
+  // Form the runs greedily
+  logic [BEAT_PIXELS-1:1] starts;
   logic [BEAT_PIXELS-1:0] copying;
   always_comb begin
-    logic equal_above;
-    logic equal_previous;
     logic continues;
     starts = '0;
     copying = '0;
-    starts[0] = 1'b1;
-    copying[0] = copy_allowed && scan[0] == scan_above[0];
+    copying[0] = scan_above[0];
     for (int k = 1; k < BEAT_PIXELS; k++) begin
-      equal_above = copy_allowed && scan[k] == scan_above[k];
-      equal_previous = scan[k] == scan[k-1];
-      continues = copying[k-1] ? equal_above : equal_previous;
+      continues = copying[k-1] ? scan_above[k] : scan_previous[k];
       starts[k] = !continues;
-      copying[k] = continues ? copying[k-1] : equal_above;
+      copying[k] = continues ? copying[k-1] : scan_above[k];
     end
   end
 
   logic                   segment_clk;
   logic [3:0]             run_symbol [BEAT_PIXELS];
   logic [BEAT_PIXELS-1:0] run_start;
+  logic [BEAT_PIXELS-1:1] later_start;
   logic [BEAT_PIXELS-1:0] run_copy;
   logic                   field_kind;
   logic [2:0]             field_index_bits;
@@ -113,15 +135,17 @@ module pcc_run_coder
     .test_enable(scan_en),
     .gated_clk  (segment_clk)
   );
+  // The first pixel always starts a run
+  assign run_start = {later_start, 1'b1};
   always_ff @(posedge segment_clk) begin
     run_symbol <= scan;
-    run_start <= starts;
+    later_start <= starts;
     run_copy <= copying;
     field_kind <= copy_allowed;
     field_index_bits <= row_index_bits;
   end
 
-  // Run length at each start
+  // Measure each run
   logic [3:0] run_length [BEAT_PIXELS];
   always_comb begin
     for (int k = 0; k < BEAT_PIXELS; k++) begin
@@ -137,7 +161,7 @@ module pcc_run_coder
     end
   end
 
-  // Fields, left-aligned: kind bit, index and the Exp-Golomb code of the length minus one
+  // Build each run field
   logic [FIELD_BITS-1:0] field [BEAT_PIXELS];
   logic [3:0]            field_length [BEAT_PIXELS];
   always_comb begin
@@ -195,11 +219,27 @@ module pcc_run_coder
     .gated_clk  (field_clk)
   );
   always_ff @(posedge field_clk) begin
-    joined <= pair;
     joined_length <= pair_length;
   end
 
-  // Join pairs, then halves
+  // Keep only the bits a pair can fill: 16, 16, 14 and 12, since runs shorten toward the row end
+  for (genvar j = 0; j < 4; j++) begin : g_pair
+    localparam int WIDTH = (j < 2) ? PAIR_BITS : PAIR_BITS - 2 * (j - 1);
+    logic [WIDTH-1:0] pair_register;
+    always_ff @(posedge field_clk) begin
+      pair_register <= pair[j][PAIR_BITS-1 -: WIDTH];
+    end
+    assign joined[j] = PAIR_BITS'(pair_register) << (PAIR_BITS - WIDTH);
+
+    // Check that no bit is dropped
+    always_ff @(posedge clk) begin
+      if (core_rst_n && field_valid) begin
+        assert (pair[j] << WIDTH == '0);
+      end
+    end
+  end
+
+  // Join the pairs
   logic [QUAD_BITS-1:0] quad [2];
   logic [5:0]           quad_length [2];
   always_comb begin
@@ -209,7 +249,22 @@ module pcc_run_coder
     end
   end
 
-  assign chunk = {quad[0], 20'd0} | ({quad[1], 20'd0} >> quad_length[0]);
-  assign chunk_length = quad_length[0] + quad_length[1];
+  logic                 merge_clk;
+  logic [QUAD_BITS-1:0] merged [2];
+  logic [5:0]           merged_length [2];
+  pcc_clock_gate u_merge_gate (
+    .clk        (clk),
+    .enable     (merge_valid),
+    .test_enable(scan_en),
+    .gated_clk  (merge_clk)
+  );
+  always_ff @(posedge merge_clk) begin
+    merged <= quad;
+    merged_length <= quad_length;
+  end
+
+  // Join the halves
+  assign chunk = {merged[0], 20'd0} | ({merged[1], 20'd0} >> merged_length[0]);
+  assign chunk_length = merged_length[0] + merged_length[1];
 
 endmodule
