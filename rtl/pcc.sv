@@ -67,6 +67,7 @@ module pcc
   logic [3:0]                          slot_release_id;
   logic                                coder_admit;
   logic                                coder_idle;
+  logic                                engine_idle;
   logic                                cache_ready;
   logic                                block_start;
   logic                                block_start_clear;
@@ -135,7 +136,7 @@ module pcc
     .block_config    (block_config),
     .first_beat_taken(first_beat_taken),
     .ingress_empty   (ingress_empty),
-    .coder_idle      (coder_idle),
+    .coder_idle      (coder_idle & engine_idle),
     .status_idle     (status_idle)
   );
 
@@ -221,7 +222,8 @@ module pcc
     .res_row          (res_row),
     .res_index        (res_index),
     .res_escape       (res_escape),
-    .res_pixels       (res_pixels)
+    .res_pixels       (res_pixels),
+    .engine_idle      (engine_idle)
   );
 
   // Coder

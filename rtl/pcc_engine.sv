@@ -66,6 +66,7 @@ module pcc_engine
   logic                                      operand_valid;
   logic                                      distance_valid;
   logic [ENTRIES-1:0]                        entry_valid;
+  logic [ENTRIES-1:0]                        lane_entry_valid;
   logic [DISTANCE_BITS-1:0]                  threshold;
   logic [1:0]                                history_shift;
   logic                                      select_chain;
@@ -76,6 +77,10 @@ module pcc_engine
   logic                                      accumulate_first;
   logic                                      divide_load;
   logic                                      divide_step;
+  logic                                      seed_view_load;
+  logic                                      seed_view_chain;
+  logic                                      seed_lane_stage;
+  logic                                      seed_lane_first_row;
   logic                                      seed_stage;
   logic                                      seed_row;
   logic                                      seed_row_first;
@@ -174,6 +179,7 @@ module pcc_engine
     .operand_valid       (operand_valid),
     .distance_valid      (distance_valid),
     .entry_valid         (entry_valid),
+    .lane_entry_valid    (lane_entry_valid),
     .threshold           (threshold),
     .history_shift       (history_shift),
     .select_chain        (select_chain),
@@ -184,6 +190,10 @@ module pcc_engine
     .accumulate_first    (accumulate_first),
     .divide_load         (divide_load),
     .divide_step         (divide_step),
+    .seed_view_load      (seed_view_load),
+    .seed_view_chain     (seed_view_chain),
+    .seed_lane_stage     (seed_lane_stage),
+    .seed_lane_first_row (seed_lane_first_row),
     .seed_stage          (seed_stage),
     .seed_row            (seed_row),
     .seed_row_first      (seed_row_first),
@@ -240,17 +250,24 @@ module pcc_engine
     .valid        (palette_valid)
   );
 
-  pcc_seeder seeder (
-    .clk          (engine_clock),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
-    .seed_stage   (seed_stage),
-    .row          (seed_row),
-    .row_first    (seed_row_first),
-    .row_chain    (seed_row_chain),
+  pcc_seeder #(
+    .LANES(LANES)
+  ) seeder (
+    .clk            (engine_clock),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
+    .view_load      (seed_view_load),
+    .view_chain_next(seed_view_chain),
+    .lane_stage     (seed_lane_stage),
+    .lane_half      (result_half),
+    .lane_first_row (seed_lane_first_row),
+    .lane_pixel     (lane_pixel),
+    .seed_stage     (seed_stage),
+    .row            (seed_row),
+    .row_first      (seed_row_first),
+    .row_chain      (seed_row_chain),
     .pixel        (row_pixels),
     .candidate    (row_escape),
-    .palette      (palette),
     .valid        (palette_valid),
     .append       (append),
     .append_chain (append_chain),
@@ -258,7 +275,7 @@ module pcc_engine
     .append_color (append_color)
   );
 
-  // Lane inputs; at four lanes the upper half of a beat waits one cycle
+  // Lane inputs. At four lanes the upper half of a beat waits one cycle in a hold register.
   assign beat_pixel = pbuf_rd_data;
 
   if (HALVES == 1) begin : g_full_beat
@@ -305,7 +322,7 @@ module pcc_engine
       .distance_enable(distance_enable),
       .operand_valid  (operand_valid),
       .distance_valid (distance_valid),
-      .entry_valid    (entry_valid),
+      .entry_valid    (lane_entry_valid),
       .threshold      (threshold),
       .history_shift  (history_shift),
       .select_chain   (select_chain),

@@ -32,11 +32,14 @@ module pcc_lane
 );
 
   logic                                  input_clock;
+  logic                                  setup_clock;
   logic                                  operand_clock;
   logic                                  select_clock;
   logic [PIXEL_BITS-1:0]                 pixel_operand;
   logic [PIXEL_BITS-1:0]                 pixel_distance;
   logic [ENTRIES-1:0][DISTANCE_BITS-1:0] distance;
+  logic [ENTRIES-1:0]                    lane_entry_valid;
+  logic [DISTANCE_BITS-1:0]              lane_threshold;
   logic [ENTRIES-1:0]                    nearest_next;
   logic                                  distant_next;
   logic [1:0][2:0]                       oldest;
@@ -87,11 +90,24 @@ module pcc_lane
     pixel_distance <= pixel_operand;
   end
 
+  // Keep the pass's masks and threshold in the lane, away from the central broadcast
+  pcc_clock_gate setup_gate (
+    .clk        (clk),
+    .enable     (pass_start),
+    .test_enable(scan_en),
+    .gated_clk  (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    lane_entry_valid <= entry_valid;
+    lane_threshold <= threshold;
+  end
+
   // Pick the nearest entry
   pcc_argmin argmin (
     .distance   (distance),
-    .entry_valid(entry_valid),
-    .threshold  (threshold),
+    .entry_valid(lane_entry_valid),
+    .threshold  (lane_threshold),
     .nearest    (nearest_next),
     .distant        (distant_next)
   );

@@ -35,7 +35,8 @@ module pcc_palette
     assign updating = update & (update_chain == 1'(k));
     assign dropping = live_update & (update_chain == 1'(k));
 
-    // Valid flags; a refinement drops its empty entries as soon as the counts are known
+    // Valid flags. A refinement drops its empty entries as soon as the counts are known, four
+    // cycles before the new colors, so that the next pass's enables can be registered.
     pcc_clock_gate valid_gate (
       .clk        (clk),
       .enable     (seeding | appending | dropping),

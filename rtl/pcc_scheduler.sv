@@ -45,6 +45,7 @@ module pcc_scheduler
   output logic                         operand_valid,
   output logic                         distance_valid,
   output logic [ENTRIES-1:0]           entry_valid,
+  output logic [ENTRIES-1:0]           lane_entry_valid,
   output logic [DISTANCE_BITS-1:0]     threshold,
   output logic [1:0]                   history_shift,
   output logic                         select_chain,
@@ -55,6 +56,10 @@ module pcc_scheduler
   output logic                         accumulate_first,
   output logic                         divide_load,
   output logic                         divide_step,
+  output logic                         seed_view_load,
+  output logic                         seed_view_chain,
+  output logic                         seed_lane_stage,
+  output logic                         seed_lane_first_row,
   output logic                         seed_stage,
   output logic                         seed_row,
   output logic                         seed_row_first,
@@ -147,6 +152,7 @@ module pcc_scheduler
   logic [7:0]            candidate_col;
   logic                  candidate_top;
   logic                  candidate_clear;
+  logic                  column_free;
   logic                  startable;
   logic                  other_busy;
   logic                  clear_blocked;
@@ -181,11 +187,19 @@ module pcc_scheduler
     end
   end
 
-  // Look at the head descriptor four cycles ahead of a slot, read its above palette three ahead
-  // and start it two ahead; the head stays put until it is taken, so the early look is safe
+  // Look at the head descriptor four cycles ahead of a slot, read its above palette three cycles
+  // ahead and start it two cycles ahead. The ingress holds its head until it is taken, so the
+  // early look sees the block that starts.
   assign prepare = phase == PHASE_BITS'(SLOT_CYCLES - 4);
   assign look_up = phase == PHASE_BITS'(SLOT_CYCLES - 3);
-  assign decide = phase == PHASE_BITS'(SLOT_CYCLES - 2);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= look_up;
+    end
+  end
   assign next_chain = ~slot_chain;
   assign finishing = ~busy[next_chain] | (pass_number[next_chain] == PASS_FINAL);
 
@@ -205,16 +219,19 @@ module pcc_scheduler
     end
   end
 
-  // An earlier block of the same column must have stored its palette; stored only ever rises
+  // Wait for an earlier block of the same column to store its palette. The stored flag only
+  // rises, so a value one cycle old can only delay a start.
+  assign column_free = ~(busy[slot_chain] & ~stored[slot_chain] & (chain_col[slot_chain] == candidate_col));
+
   always_ff @(posedge clk) begin
     if (look_up) begin
-      startable <= candidate_valid & finishing
-                   & ~(busy[slot_chain] & ~stored[slot_chain] & (chain_col[slot_chain] == candidate_col));
+      startable <= store_read;
       other_busy <= busy[slot_chain];
     end
   end
 
-  assign store_read = look_up & candidate_valid & finishing;
+  // Read the store only for a block that is likely to start, and start only a block that was read
+  assign store_read = look_up & candidate_valid & finishing & column_free & coder_admit;
   assign store_read_column = candidate_col;
   assign store_read_ignore = candidate_top;
 
@@ -285,7 +302,7 @@ module pcc_scheduler
     assign chain_config[k] = snapshot;
   end
 
-  // Start pulses; the seed palette arrives with the pulse
+  // Start pulses, with the seed palette arriving alongside
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       block_start <= 1'b0;
@@ -317,7 +334,7 @@ module pcc_scheduler
     request_next.last = next_phase == PHASE_BITS'(SLOT_CYCLES - 1);
   end
 
-  // Stage registers; only the valid bits need a reset
+  // Stage registers, reset on their valid bits only
   always_ff @(posedge clk) begin
     request <= request_next;
     waiting <= request;
@@ -401,12 +418,12 @@ module pcc_scheduler
 
   always_ff @(posedge operand_setup_clock) begin
     entry_valid <= entry_active;
-    if (operand.kind == KIND_SEED) begin
-      threshold <= chain_config[operand.chain].seed_threshold;
-    end else begin
-      threshold <= chain_config[operand.chain].escape_threshold;
-    end
   end
+
+  // The lanes load their own copies of the masks and the threshold on the same edge
+  assign lane_entry_valid = entry_active;
+  assign threshold = (operand.kind == KIND_SEED) ? chain_config[operand.chain].seed_threshold
+                                                 : chain_config[operand.chain].escape_threshold;
 
   // Distance stage
   assign distance_valid = distance.valid;
@@ -466,6 +483,12 @@ module pcc_scheduler
   assign result_row = selecting.beat;
   assign result_row_done = selecting.valid & (selecting.kind == KIND_FINAL) & (selecting.half == 1'(HALVES - 1));
   assign result_escape_enable = chain_config[selecting.chain].escape_enable;
+
+  // Seeder view of the block, then its rows in the lanes and in the result registers
+  assign seed_view_load = distance.valid & (distance.kind == KIND_SEED) & distance.first;
+  assign seed_view_chain = distance.chain;
+  assign seed_lane_stage = selecting.valid & (selecting.kind == KIND_SEED);
+  assign seed_lane_first_row = selecting.beat == 3'd0;
 
   // Result stage: seeder rows and the end of a refinement pass
   assign seed_stage = result.valid & (result.kind == KIND_SEED);
