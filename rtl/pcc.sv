@@ -128,6 +128,7 @@ module pcc
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .config_request  (config_request),
+    .cache_ready     (cache_ready),
     .config_transfer (config_transfer),
     .config_done     (config_done),
     .need_config     (need_config),

@@ -9,6 +9,7 @@ module pcc_config_core
 
   // Transfer from the register file
   input  logic          config_request,
+  input  logic          cache_ready,
   input  core_config_t  config_transfer,
   output logic          config_done,
   output logic          need_config,
@@ -41,7 +42,8 @@ module pcc_config_core
   );
 
   // Load once per request, then answer it
-  assign load = request_synced & ~config_done;
+  // No transfer completes before the color cache sweep after reset has ended.
+  assign load = request_synced & ~config_done & cache_ready;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -49,7 +51,7 @@ module pcc_config_core
       config_loaded <= 1'b0;
       need_config <= 1'b1;
     end else begin
-      config_done <= request_synced;
+      config_done <= request_synced & (config_done | cache_ready);
       if (load) begin
         config_loaded <= 1'b1;
         need_config <= 1'b0;
