@@ -198,7 +198,8 @@ Syntax stream
 Each block is coded as one bit string. The string is cut into 64-bit words, with
 the first bit of the block at ``syn_data[63]`` of its first word, and the last
 word is padded with zeros. ``syn_first`` is high on a block's first word and
-``syn_last`` on its last. A block of one word has both. Every field below is
+``syn_last`` on its last. While ``syn_valid`` is high and ``syn_ready`` is low,
+``syn_data``, ``syn_first`` and ``syn_last`` hold their values. A block of one word has both. Every field below is
 written with its most significant bit first. Blocks leave in the order in which
 they arrived.
 
@@ -375,7 +376,8 @@ register file, then sends the whole configuration to the core, and is
 acknowledged once the core has loaded it. A write therefore takes about 10
 ``reg_clk`` cycles, and waits while the core is in reset or is loading an
 earlier transfer. Writes to read-only or unused addresses change no register
-but are acknowledged the same way. Reads of unused addresses return 0.
+but are acknowledged the same way. Reads of unused addresses return 0, bits
+outside a register's fields read 0, and writes to them are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -432,7 +434,7 @@ but are acknowledged the same way. Reads of unused addresses return 0.
 ``STATUS.idle`` is 1 when no block is held anywhere in the engine and every
 syntax word has left. ``config_busy`` is 1 while a configuration transfer is
 waiting or in progress. ``core_in_reset`` is 1 while the core is in reset. The
-status bits and ``DROPPED`` are synchronized into ``reg_clk`` and lag the core by
+status bits and ``DROPPED`` (which ``rst_n`` clears) are synchronized into ``reg_clk`` and lag the core by
 up to three ``reg_clk`` cycles. ``DROPPED`` counts in Gray code inside the
 core, so a read returns a count that was true within that lag. A read during the
 first three ``reg_clk`` cycles after the core leaves reset may return any value.
@@ -485,7 +487,11 @@ clocks running.
 ``pix_ready`` and ``syn_valid`` fall within two ``clk`` cycles of ``rst_n``
 falling, since the reset is synchronized before it gates them. From then until
 the color cache has been emptied and the core has loaded a configuration from
-the register file, ``pix_ready`` is low and no write is acknowledged. A block whose syntax was cut by the reset ends without
+the register file, ``pix_ready`` is low and no write is acknowledged. The sweep
+keeps ``pix_ready`` low for at least 256 cycles after the synchronized reset is
+released. A write that the core had already loaded when ``rst_n`` fell may still
+be acknowledged during the next five ``reg_clk`` cycles, since its acknowledge
+was already crossing back. A block whose syntax was cut by the reset ends without
 ``syn_last``, and the next word after the reset is a first word, marked by
 ``syn_first``. A receiver discards an unfinished block when a word with
 ``syn_first`` arrives. Beats offered after the reset are discarded until one

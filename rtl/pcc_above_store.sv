@@ -76,7 +76,7 @@ module pcc_above_store
   end
 
   // Reads and writes never meet
-  read_write_apart: assert property (@(posedge engine_clock) disable iff (!core_rst_n)
+  read_write_apart: assert property (@(posedge engine_clock) disable iff (core_rst_n !== 1'b1)
     !(read && write))
     else $error("above-row store read and write in one cycle");
 

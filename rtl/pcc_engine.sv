@@ -426,7 +426,7 @@ module pcc_engine
   assign res_palette_valid = entry_valid;
 
   // Reads on consecutive cycles alternate banks
-  bank_alternation: assert property (@(posedge clk) disable iff (!core_rst_n)
+  bank_alternation: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     pbuf_rd_en && $past(pbuf_rd_en) |-> pbuf_rd_beat[0] != $past(pbuf_rd_beat[0]))
     else $error("pixel-buffer reads of consecutive cycles hit one bank");
 

@@ -146,7 +146,7 @@ module pcc_lane
   assign changed = compare_enable & (previous_index != index);
 
   // Palette copies change only on a pass boundary
-  copy_stable: assert property (@(posedge clk) disable iff (!core_rst_n)
+  copy_stable: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     !pass_start |-> $stable(palette_copy))
     else $error("lane palette copy changed inside a pass");
 

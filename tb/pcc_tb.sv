@@ -196,6 +196,8 @@ module pcc_tb;
   int      words_taken = 0;
   int      ready_after_release = -1;
   realtime last_write_ack = 0.0;
+  realtime last_write_request = 0.0;
+  realtime core_asserted_at = 0.0;
 
   always @(posedge clk) begin
     clk_cycle++;
@@ -208,9 +210,12 @@ module pcc_tb;
       if (ready_after_release < 0 && pix_ready === 1'b1) begin
         ready_after_release = core_release_age;
 
-        // A write may not finish before the cache is emptied and the configuration loaded
+        // A write may not finish before the cache is emptied and the configuration loaded. The
+        // acknowledge of a write that the core loaded just before the reset may still be crossing
+        // back, so it is allowed for five reg_clk cycles after rst_n falls.
         if (control_bits[0] && last_write_ack > core_released_at &&
-            last_write_ack < $realtime - 4.0 * (clk_high_ns + clk_low_ns))
+            last_write_ack < $realtime - 4.0 * (clk_high_ns + clk_low_ns) &&
+            !(last_write_request < core_asserted_at && last_write_ack <= core_asserted_at + 5.0 * 2.0 * REG_HALF_NS))
           fail($sformatf("write acknowledged at %0.1f ns, before pix_ready rose at %0.1f ns after the core reset",
                          last_write_ack, $realtime));
       end
@@ -353,6 +358,7 @@ module pcc_tb;
     end
     if (reset_countdown == 0) begin
       rst_n = 1'b0;
+      core_asserted_at = $realtime;
       reset_left = reset_cycles;
       reset_countdown = -1;
     end else if (reset_countdown > 0) begin
@@ -455,6 +461,7 @@ module pcc_tb;
   // One transfer, started at a drive point with reg_req low for a cycle before
   task automatic reg_transfer(input bit write, input bit [5:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit acked, output realtime acked_at);
+    realtime requested;
     int  epoch;
     int  edges;
     int  settled;
@@ -469,6 +476,7 @@ module pcc_tb;
     acked_at = 0.0;
     read_data = '0;
     settled = reg_release_age;
+    requested = $realtime;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -494,6 +502,7 @@ module pcc_tb;
         if (write) begin
           sb.confirm(epoch, $realtime);
           last_write_ack = $realtime;
+          last_write_request = requested;
         end
       end
       #(REG_DRIVE_NS);
