@@ -39,10 +39,13 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 # Fractional-drive cells crowd the pins, latches and scan flops are never inferred (the flops are swapped
 # for their scan twins later), and DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
+# Layout may size the scan flops that replace the flops
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
 SDC_FUNC := constraints/func.sdc
+KLAYOUT ?= klayout
 
-export TOP THREADS PLATFORM_DIR SYNTH_DIR RTL_FILES DONT_USE MACRO_LIBS
+export TOP THREADS PLATFORM_DIR SYNTH_DIR RTL_FILES DONT_USE LAYOUT_DONT_USE MACRO_LIBS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export SDC := $(SDC_FUNC)
@@ -52,8 +55,8 @@ export EFFORT ?= medium
 export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-faults versions clean
-all: place
+.PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
+all: gds
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -65,10 +68,10 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) Makefile
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
-$(BUILD_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/2_global_place.log flow/global_place.tcl
 
 $(BUILD_DIR)/3_resize.odb: $(BUILD_DIR)/2_global_place.odb flow/resize.tcl $(FLOW_COMMON)
@@ -78,6 +81,36 @@ $(BUILD_DIR)/4_repair_timing.odb: $(BUILD_DIR)/3_resize.odb flow/repair_timing.t
 	$(LAYOUT) -log $(BUILD_DIR)/4_repair_timing.log flow/repair_timing.tcl
 
 place: $(BUILD_DIR)/4_repair_timing.odb
+
+# Clock tree, and timing repair against it
+$(BUILD_DIR)/5_clock_tree.odb: $(BUILD_DIR)/4_repair_timing.odb flow/clock_tree.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/5_clock_tree.log flow/clock_tree.tcl
+
+$(BUILD_DIR)/6_clock_repair.odb: $(BUILD_DIR)/5_clock_tree.odb flow/clock_repair.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/6_clock_repair.log flow/clock_repair.tcl
+
+clock-tree: $(BUILD_DIR)/6_clock_repair.odb
+
+# Routing and the final layout
+$(BUILD_DIR)/7_global_route.odb: $(BUILD_DIR)/6_clock_repair.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/7_global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/8_detailed_route.odb: $(BUILD_DIR)/7_global_route.odb flow/detailed_route.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/8_detailed_route.log flow/detailed_route.tcl
+
+$(BUILD_DIR)/9_final.odb: $(BUILD_DIR)/8_detailed_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD_DIR)/9_final.log flow/final.tcl
+
+route: $(BUILD_DIR)/8_detailed_route.odb
+final: $(BUILD_DIR)/9_final.odb
+
+# Stream the final layout with the cells' drawn layouts
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(BUILD_DIR)/9_final.gds
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb scripts/gds_merge.py
+	MERGE_DEF=$(BUILD_DIR)/9_final.def MERGE_GDS=$@ MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  MERGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" \
+	  $(KLAYOUT) -zz -r scripts/gds_merge.py 2>&1 | tee $(BUILD_DIR)/9_final_gds.log
 
 # Picture of the placed layout
 picture: $(BUILD_DIR)/placed.png

@@ -93,5 +93,6 @@ puts [format "Region ingress (%.2f %.2f) (%.2f %.2f): %d instances" {*}$column $
 
 source flow/pins.tcl
 source flow/power.tcl
+source flow/scan_swap.tcl
 
 save_stage 1_floorplan

@@ -27,19 +27,49 @@ if {[info exists stage_input]} {
     read_verilog $::env(NETLIST)
     link_design $design
 }
-read_sdc $::env(SDC)
 
 # Set wire values for estimates
+# Behind the tree, clock wires are estimated on the layer that carries the tree.
 source $platform/setRC.tcl
 foreach {layer resistance} $mesh_resistance { set_layer_rc -layer $layer -resistance $resistance }
 if {[info exists stage_input]} { set_routing_layers -signal $signal_layers -clock $clock_layers }
-set_dont_use $::env(DONT_USE)
+set_dont_use $::env(LAYOUT_DONT_USE)
+if {![info exists clock_tree_built]} { set clock_tree_built 0 }
+if {$clock_tree_built} { set_wire_rc -clock -layer $clock_estimate_layer }
+
+# Read the constraints
+# Behind the tree the SDC counts port delays from the mean clock arrival at the registers, so a stage
+# reads it again once its wires are estimated. The functional constraints hold scan_en at 0. Left free
+# here, the shift paths from QN to SI are timed too, so that hold repair covers them, and the enable's
+# own net gets its buffer tree.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports scan_en]
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+read_constraints
+
+# Measure between the centres of two boxes, in database units
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc box_distance {a b} {
+    lassign [box_centre $a] ax ay
+    lassign [box_centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
 
 # Write the stage's database, its DEF and a short timing report
-proc save_stage {name} {
-    global build
+# Extraction drops the router's patches, so a routed stage is written before it is extracted.
+proc save_stage {name {parasitics estimated}} {
+    global build platform
     write_db $build/$name.odb
     write_def $build/$name.def
+    if {$parasitics eq "extracted"} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/$name.spef
+        foreach corner {slow fast} { read_spef -corner $corner $build/$name.spef }
+    }
     report_stage $name
 }
 
@@ -62,21 +92,46 @@ proc report_stage {name} {
     puts [read [open $build/$name.rpt]]
 }
 
-# Count cells, their area and their threshold flavours
+# Count cells, their area, their threshold flavours and the utilization of the L-shaped core
+# Fillers are left out. Utilization counts cells, taps and macros, as the floorplan was sized.
 proc cell_summary {} {
+    global core_margin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cells 0
     set area 0.0
+    set used 0.0
     set flavours {R 0 L 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set used [expr {$used + $cell_area}]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set area [expr {$area + $cell_area}]
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
     }
-    set text [format "cells %d, area %.1f um2" $cells $area]
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    # The outline's corners come as a list of pairs here, or as a vector of points in OpenROAD.
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[llength [lindex $points 0]] == 2} {
+        set corners $points
+    } else {
+        set corners {}
+        for {set i 0} {$i < [$points size]} {incr i} { lappend corners [list [[$points get $i] getX] [[$points get $i] getY]] }
+    }
+    set notch_x $width
+    set notch_y $height
+    foreach corner $corners {
+        lassign [lmap value $corner { expr {$value / double($dbu)} }] x y
+        if {$x > 0 && $x < $width} { set notch_x $x }
+        if {$y > 0 && $y < $height} { set notch_y $y }
+    }
+    set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - ($width - $notch_x) * ($height - $notch_y)}]
+    set text [format "cells %d, area %.1f um2, utilization %.1f%%" $cells $area [expr {100.0 * $used / $core}]]
     dict for {flavour count} $flavours {
         append text [format ", %s %.1f%%" [dict get {R RVT L LVT SL SLVT} $flavour] [expr {100.0 * $count / $cells}]]
     }

@@ -34,14 +34,33 @@ proc macro_left {inst} { expr {[[$inst getBBox] xMin] / double([[ord::get_db_blo
 proc macro_width {inst} { expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# Stack the pixel-buffer banks in the south band, pins east
-# The ingress column between them and the west edge takes the beat registers and the write skid.
+# Stack the pixel-buffer banks in the south band, pins east, with a channel between them
+# The ingress column between them and the west edge takes the beat registers and the write skid. Their
+# write data crosses the banks to the pins, and over a bank only M6 runs east and west, so the channel
+# carries the rest on M2 and M4.
 set x [expr {$core_left + $ingress_width}]
 set y $core_bottom
 foreach inst $pixel_buffer {
     put_macro $inst $x $y MY
-    set y [expr {$y + [macro_height $inst]}]
+    set y [expr {[[$inst getBBox] yMax] / double($dbu) + $channel_pixel_buffer}]
 }
+
+# Keep the placer out of the pixel-buffer channel
+# Filled with logic, the channel overflowed at its west mouth. The blockage is soft, so legalizing and
+# repair may still use it.
+lassign [lmap inst $pixel_buffer { $inst getBBox }] lower upper
+set channel [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+$channel setSoft
+
+# Thin out the ingress column at the channel's mouth
+# The crossing wires gather there, and at full density the column overflowed horizontally in front of
+# the channel. Half density over the channel's height and a few rows either side gave them room. The
+# blockage stops short of the row ends, whose end caps are fixed and may not lie under it.
+set reach [expr {round($mouth_reach * $dbu)}]
+set inset [expr {round($outline_step * $dbu)}]
+set mouth [odb::dbBlockage_create $block [expr {round($core_left * $dbu) + $inset}] [expr {[$lower yMax] - $reach}] \
+    [expr {[$lower xMin] - round($halo_x * $dbu) - $inset}] [expr {[$upper yMin] + $reach}]]
+$mouth setMaxDensity $mouth_density
 
 # Stand the above-row banks in the north band, pins east
 # Both face the seeder, so the western bank keeps a channel for its own pins and registers.
@@ -65,10 +84,12 @@ for {set bank 3} {$bank >= 0} {incr bank -1} {
 set color_cache_bottom [expr {$core_top - [macro_height [lindex $color_cache 0]]}]
 
 # Stack the output-FIFO banks under the color cache, against the notch, pins west to the packer
-# The corner below them is left to the output registers beside the syntax pins.
-set y [expr {$color_cache_bottom - 2 * $halo_y}]
+# The corner below them is left to the output registers beside the syntax pins. The banks keep a gap of
+# two halos between them too, because the lowest pin of the upper bank lies 0.05 um above its edge and
+# its wire shorted to the lower bank's rail when they touched.
+set y $color_cache_bottom
 foreach inst $output_fifo {
-    set y [expr {$y - [macro_height $inst]}]
+    set y [expr {$y - 2 * $halo_y - [macro_height $inst]}]
     put_macro $inst [expr {$notch_left - [macro_width $inst]}] $y R0 down down
 }
 

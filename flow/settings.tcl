@@ -37,9 +37,14 @@ set halo_y 1.08
 # A channel that a macro faces with its pins holds the registers at those pins and carries their wires
 # north and south. At 14 um it has about 10 um of rows and some 290 M5 tracks, enough for the 267 pins of
 # an above-row bank or the 150 of two color-cache banks. The ingress column holds the beat registers and
-# the write skid, about 1,000 flops, beside the west edge.
+# the write skid, about 1,000 flops, beside the west edge. Their write data, some 700 nets, crosses the
+# pixel-buffer banks, and the channel between the banks takes it on M2 and M4 where M6 over the banks
+# overflowed.
 set channel_above_row 14.04
 set channel_color_cache 14.04
+set channel_pixel_buffer 16.2
+set mouth_reach 4.32
+set mouth_density 50
 set ingress_width 18.36
 set ingress_units u_ingress.*
 
@@ -81,8 +86,38 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Scan
+# Flops take their scan twins after the floorplan, except the synchronizer stages, which the pattern
+# matches. Chains are counted per clock, and scan_in[i] and scan_out[i] take the chains in that order.
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {\.u_\w*sync\.(first_stage|q)\y}
+set scan_chains {clk 16 reg_clk 1}
+
 # Placement
 set place_density 0.62
-set hold_margin 0
-set setup_margin 0
 set place_seed 1
+
+# Clock tree
+# The tree is estimated on M5 (19 ohm/um against the platform's 51 for clock wires). Skew is bounded
+# below the 30 ps that sign-off allows between port registers and the mean arrival.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 25
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Routing
+# Global routing keeps a quarter of M2 and M3 in hand for pin access and a tenth of the upper layers.
+# With a quarter everywhere, the ingress column's mouth into the pixel-buffer channel overflowed by about
+# 110 tracks, while the detailed router closed every place at once and needed none of that reserve.
+set route_adjustments {M2-M3 0.25 M4-M7 0.10}
+# Each threshold flavour has its own implant, so rows are filled with fillers of every flavour.
+set fill_cells {}
+foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+
+# Timing repair in ps
+# Hold is repaired 10 ps beyond zero at FF, because sign-off extracts its own parasitics for each corner
+# and has read hold some 6 ps worse than the flow's estimate on blocks of this kit.
+set setup_margin 0
+set hold_margin 10
