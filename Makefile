@@ -1,6 +1,7 @@
 # Lovell-PCC build
 
 include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk mk/*.mk))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -55,12 +56,13 @@ export EFFORT ?= medium
 export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
+.PHONY: layout-script check-route signoff-function signoff-early ci-layout ci
 .PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
 all: gds
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) Makefile
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -125,6 +127,35 @@ check-floorplan: $(BUILD_DIR)/4_repair_timing.odb
 # The same rules on copies with planted faults, each of which must fail
 check-floorplan-faults: $(BUILD_DIR)/4_repair_timing.odb
 	tclsh scripts/check_floorplan_faults.tcl $(BUILD_DIR)/4_repair_timing.def
+
+# Routed layout rules: constraints, legality, supplies, wires, router DRC and slack
+check-route: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl
+	$(LAYOUT) -log $(BUILD_DIR)/check_route.log scripts/check_route.tcl
+
+# Run a script of your own in the layout tool, with the flow's settings, on the current databases
+layout-script:
+	$(LAYOUT) $(SCRIPT)
+
+# Sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/pcc.toml
+SIGNOFF_JOBS ?= 4
+CI_DIR ?= build/ci
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+signoff-early: $(BUILD_DIR)/4_repair_timing.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+
+# Continuous integration
+# The function checks run beside the layout flow, and the layout's own checks follow it.
+ci-layout: route
+	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route
+
+ci:
+	$(MAKE) -j2 signoff-function ci-layout
+	@echo "ci: function, layout and early sign-off checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

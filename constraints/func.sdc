@@ -66,10 +66,22 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Scan ports
-# The chain inputs are read and the chain outputs observed only while scan_en is 1, which this mode holds
-# at 0, so no functional path starts or ends there.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains read scan_in and are observed at scan_out only while scan_en is 1, which this mode holds at
+# 0, so scan_in reaches no register here. The ports keep the delays of shift mode.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_clock -max 4000 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[16]}]
+
+# The last flop of each chain drives its scan_out in this mode too, but the tester reads it only in
+# shift, at the shift period. Setup is cut, and hold is kept.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Crossings between clk and reg_clk
 # Every path between the two clocks ends in a two-flop synchronizer or in the configuration holding

@@ -38,8 +38,9 @@ for gds in os.environ["MERGE_CELL_GDS"].split():
 
 # Check that only the SRAMs are left without a drawn layout
 # The platform ships no GDS for its fakeram macros, so they stay black boxes and their cells are
-# emptied, as sign-off expects of a macro without a drawing.
-missing = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).name not in drawn)
+# emptied, as sign-off expects of a macro without a drawing. Via cells are drawn by the DEF reader.
+missing = sorted(layout.cell(index).name for index in top.called_cells()
+                 if layout.cell(index).name not in drawn and not layout.cell(index).name.startswith("VIA_"))
 unexpected = [name for name in missing if not name.startswith("fakeram")]
 for name in missing:
     if name.startswith("fakeram"):

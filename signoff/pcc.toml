@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pcc/synth/synth.v"
-def = "build/pcc/6_final.def"
-gds = "build/pcc/6_final.gds"
+def = "build/pcc/9_final.def"
+gds = "build/pcc/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +29,10 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Scan chains stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops take their scan twins after the floorplan and are stitched into 17 chains after global placement; scan_out is tied low in the RTL"
