@@ -79,6 +79,11 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[16]}]
 
+# The first flop of each chain has scan_in on its scan input, which the mux passes only while scan_en
+# is 1. With scan_en at 0 the equivalence proof of the final netlist against the RTL, whose scan_in drives
+# nothing, shows the path is never used. Setup is cut, and hold is kept for shift.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # The last flop of each chain drives its scan_out in this mode too, but the tester reads it only in
 # shift, at the shift period. Setup is cut, and hold is kept.
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -63,3 +63,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Reset synchronizers
+# The mode's scan_mode selects the raw resets at the synchronizers' bypass muxes, so the synchronized
+# resets reach no register here. The first stages still sample the pins, and hold into them does not apply.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.u_sync.first_stage$_DFF_P_/D u_register_reset.u_sync.first_stage$_DFF_P_/D}]

@@ -42,13 +42,11 @@ if {$clock_tree_built} { set_wire_rc -clock -layer $clock_estimate_layer }
 # reads it again once its wires are estimated. The functional constraints hold scan_en at 0. Left free
 # here, the shift paths from QN to SI are timed too, so that hold repair covers them, and the enable's
 # own net gets its buffer tree.
-#
-# With the enable free, scan_in also reaches the first flop of each chain. Its hold is repaired against
-# the functional clock, and its setup, which only shift mode times, is left out.
+# With the enable free, scan_in also reaches the first flop of each chain, and its hold is repaired
+# against the functional clock.
 proc read_constraints {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports {scan_in[*]}]
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 read_constraints

@@ -102,7 +102,7 @@ foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} { incr violations }
 }
 close $report
-judge drc [expr {$violations == 0}] "$violations router DRC violations" pcc:routing
+judge drc [expr {$violations == 0}] "$violations router DRC violations" pcc:router_drc
 
 # Check the slack at both corners
 foreach corner {slow fast} {

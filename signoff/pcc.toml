@@ -1,10 +1,13 @@
 include = "signoff/pcc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pcc"
+
 [files]
-synth = "build/pcc/synth/synth.v"
-def = "build/pcc/9_final.def"
-gds = "build/pcc/9_final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/9_final.def"
+gds = "$layout/9_final.gds"
 
 [[mode]]
 name = "func"
