@@ -56,7 +56,7 @@ export EFFORT ?= medium
 export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
-.PHONY: layout-script check-route signoff-function signoff-early ci-layout ci
+.PHONY: views layout-script check-route check-route-faults signoff-function signoff-early ci-layout ci
 .PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
 all: gds
 
@@ -114,6 +114,17 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb scripts/gds_merge.py
 	  MERGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/gds_merge.py 2>&1 | tee $(BUILD_DIR)/9_final_gds.log
 
+# Hand-off views: abstract, a timing view for each corner, netlist, parasitics, constraints and GDS
+VIEWS_DIR := $(BUILD_DIR)/views
+views: $(VIEWS_DIR)/pcc_SS.lib $(VIEWS_DIR)/pcc_FF.lib $(BUILD_DIR)/9_final.gds
+	cp $(BUILD_DIR)/9_final.v $(BUILD_DIR)/9_final.spef $(BUILD_DIR)/9_final.gds $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/pcc_%.lib: $(BUILD_DIR)/9_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(LAYOUT) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
+	if [ $* = SS ]; then python3 scripts/lef_outline.py $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def; fi
+
 # Picture of the placed layout
 picture: $(BUILD_DIR)/placed.png
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_repair_timing.odb scripts/picture.tcl
@@ -131,6 +142,16 @@ check-floorplan-faults: $(BUILD_DIR)/4_repair_timing.odb
 # Routed layout rules: constraints, legality, supplies, wires, router DRC and slack
 check-route: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl
 	$(LAYOUT) -log $(BUILD_DIR)/check_route.log scripts/check_route.tcl
+
+# The same check with a constraint that matches nothing, which must fail it
+ROUTE_FAULTS_DIR := $(BUILD_DIR)/route_faults
+check-route-faults: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl
+	mkdir -p $(ROUTE_FAULTS_DIR)
+	{ cat $(SDC_FUNC); echo 'set_false_path -from [get_ports pix_missing]'; } > $(ROUTE_FAULTS_DIR)/unmatched.sdc
+	SDC=$(ROUTE_FAULTS_DIR)/unmatched.sdc $(LAYOUT) -log $(ROUTE_FAULTS_DIR)/check_route.log scripts/check_route.tcl \
+	  > $(ROUTE_FAULTS_DIR)/check_route.out 2>&1 || true
+	grep "check_route: FAIL sdc" $(ROUTE_FAULTS_DIR)/check_route.out
+	@echo "check-route-faults: the planted constraint failed the check"
 
 # Run a script of your own in the layout tool, with the flow's settings, on the current databases
 layout-script:
@@ -151,7 +172,7 @@ signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 # Continuous integration
 # The function checks run beside the layout flow, and the layout's own checks follow it.
 ci-layout: route
-	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route
+	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route check-route-faults
 
 ci:
 	$(MAKE) -j2 signoff-function ci-layout

@@ -12,7 +12,7 @@ set pending_rows {}
 if {[file exists signoff/pending]} {
     set pending [open signoff/pending r]
     foreach line [split [read $pending] "\n"] {
-        if {[regexp {^(pcc:\S+)} $line -> key]} { lappend pending_rows $key }
+        if {[regexp {^(\S+:\S+)} $line -> key]} { lappend pending_rows $key }
     }
     close $pending
 }
@@ -102,7 +102,7 @@ foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} { incr violations }
 }
 close $report
-judge drc [expr {$violations == 0}] "$violations router DRC violations" pcc:router_drc
+judge drc [expr {$violations == 0}] "$violations router DRC violations" flow:router_drc
 
 # Check the slack at both corners
 foreach corner {slow fast} {
