@@ -37,7 +37,8 @@
   "rtl/pcc_sram_256x128.sv",
   "rtl/pcc_sram_256x32.sv",
   "rtl/pcc_sram_64x256.sv",
-  "rtl/pcc_sync.sv"
+  "rtl/pcc_sync.sv",
+  "rtl/pcc_test_mux.sv"
  ],
  "inc": [],
  "clocks": [

@@ -279,3 +279,470 @@ lanes the registers are:
 
 The lane palette copies change only on the edge between passes, so the choice
 between blocks A and B never sits in the distance path.
+
+Memories
+--------
+
+The design holds ten single-port SRAMs of four kinds, all clocked by the free
+``clk``. A macro does one read or one write per cycle. Its read data goes
+straight into the wrapper's output register, with no logic in between, so that
+register must be placed at the macro's data pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Words x bits
+     - Count
+     - Read latency
+     - Unit
+     - Placement
+   * - Pixel buffer
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 2
+     - 2 cycles
+     - Pixel buffer
+     - South band, west, stacked beside the ingress column, pins east (MY)
+   * - Above-row palettes
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 2
+     - 2 cycles
+     - Engine (above-row store)
+     - North band, west corner, upright side by side, pins east (MY)
+   * - Color cache
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 4
+     - 2 cycles
+     - Coder (escape coder)
+     - North band, in a row that ends at the notch, two pairs each facing a
+       channel (MY, R0, MY, R0 from the west)
+   * - Output FIFO
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - 2
+     - 2 cycles
+     - Coder (output FIFO)
+     - Stacked under the color cache against the notch, pins west (R0)
+
+The words are laid out as follows:
+
+- Pixel buffer. Beat b of slot s is in bank b[0] at address 4s + b[2:1]. A word
+  holds one 240-bit beat, and its upper 16 bits are written as 0.
+- Above-row palettes. The address is the block column. Bank 0 holds entries 0
+  to 3 and bank 1 entries 4 to 7, as 30-bit colors at bits 119:0 with their
+  valid flags at bits 123:120. A register per column records whether the column
+  has been written since reset.
+- Color cache. Entry h is in bank h[1:0] at address h[9:2]. Bit 31 marks a full
+  entry, and the quantized components 0, 1 and 2 are at bits 29:20, 19:10 and
+  9:0. The sweep writes 0 at one address of all four banks each cycle, 256
+  cycles in all.
+- Output FIFO. Word w of the 256 is in bank w[0] at address w[7:1], so a pair of
+  words shares one address.
+
+Where two requests meet on one bank, the outcome is specified in *Lovell-PCC
+interface*, section Shared resources. The 64x256 wrapper clocks its 256-bit
+output register through a separate clock gate, which opens in the cycle after a
+read, so that wrapper also has a ``scan_en`` port. The other wrappers load their
+output register with an enable.
+
+Clocks and resets
+-----------------
+
+The core runs on ``clk`` and the register file on ``reg_clk``. The two clocks
+are unrelated. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0.
+In the ``shift`` mode both are held at 1 and both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Registers
+   * - ``clk``
+     - 666.7 ps
+     - All registers of the core
+   * - ``reg_clk``
+     - 5 ns
+     - Register file, its half of the configuration handshake and its reset
+       synchronizer
+
+Clock gates
+^^^^^^^^^^^
+
+All clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``pcc_clock_gate`` with
+``scan_en`` on the test enable, so all gates are open during shift. The gates
+stand in two levels. A unit gate near the root stops a whole unit. The engine's
+gate closes while no block is in flight, and the coder's gate closes while no
+block is open and no coder stage has work. The coder's enable comes from a
+register on the free clock, because the gate sits early in the tree and leaves
+little time for logic in front of it.
+
+Below the unit gates, a group gate serves each register group, for example a
+lane's input, operand and select registers, the operand register of each
+distance unit, an entry's accumulator and divider, a palette entry and each
+coder stage. The ingress, the pixel buffer, the configuration copy and the
+register file have group gates only, on the free clock of their domain. The
+SRAMs, the read-tracking flop of each wrapper and the syntax output register
+stay on the free clock, the last so that no gate delay adds to the output time.
+
+Clock tree
+^^^^^^^^^^
+
+The tree is built on the placed and repaired design. Clock wires are estimated
+on M5 (19 ohm/um), because the platform's estimate for clock wires is close to
+M2 (51 ohm/um) while the tree is routed on M4 to M7. The root buffer is a
+``BUFx12_ASAP7_75t_L``, the tree uses the ``BUFx4``, ``BUFx8`` and ``BUFx12``
+cells of the same flavour, and skew is bounded at 25 ps, below the 30 ps that
+sign-off allows between the port registers and the mean clock arrival.
+
+The SRAM clock pins are taken off the clock net before the tree is built. Left
+on, they would form a separate branch, balanced apart from the registers that
+they talk to. Once the tree stands, each SRAM clock pin gets a separate
+``BUFx4_ASAP7_75t_L``, placed at the pin and driven by the net that drives the
+nearest ungated leaf buffer of ``clk``. The SRAM is then clocked like the
+registers of that leaf. Hung on the leaf net itself, with 35 to 57 um of wire,
+an SRAM clock arrived 50 ps late and slowed the leaf's edge to 140 ps at SS.
+
+From the tree on, the stages time with propagated clocks and read the
+constraints again, since the port budgets count from the mean clock arrival at
+the registers.
+
+Scan
+^^^^
+
+All flops except the synchronizer stages are scan flops. At the end of the
+floorplan stage each ``DFFHQNxN`` is swapped for its twin ``SDFHxN`` of the same
+drive and threshold flavour, which has the same polarity at ``QN``. ``SE`` is
+connected to ``scan_en`` and ``SI`` is left open. The stages of the ``pcc_sync``
+instances (``first_stage`` and ``q``) keep their plain flops and stay off the
+chains.
+
+After global placement the scan flops of each clock, traced back to the clock
+port through gates and buffers, are ordered along a Hilbert curve over the die
+and cut into chains of equal length. Chains 0 to 15 are on ``clk`` and chain 16
+is on ``reg_clk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and
+starts at the end nearer its ``scan_in`` pin. Each ``SI`` takes the ``QN`` of
+the flop before it, so the data inverts at each flop. The chain list is written
+to ``scan_chains.txt`` in the build folder, where the scan shift simulation
+reads it. In the current layout 16,536 flops are swapped and 30 synchronizer
+stages kept, and the chains on ``clk`` hold 1,026 or 1,027 flops each and the
+chain on ``reg_clk`` 111.
+
+``scan_en`` drives the ``SE`` pins of all scan flops and the test enables of all
+clock gates. The layout stages drop the case analysis that holds it at 0, so
+electrical repair gives the net a separate buffer tree, and hold repair covers
+the shift paths from ``QN`` to ``SI`` and from ``scan_in`` to the first flop of
+each chain.
+
+Resets
+^^^^^^
+
+Each reset enters a ``pcc_reset_sync`` on its clock (``u_core_reset`` on
+``clk``, ``u_register_reset`` on ``reg_clk``). There a two-flop ``pcc_sync``
+samples the raw reset, so assertion and release alike reach the logic on the
+second edge of that clock after the pin changes. All other registers take the
+synchronized reset as a synchronous input, so they can be plain scan flops.
+``pix_ready``, ``syn_valid`` and ``reg_ack`` are gated by the synchronized reset
+itself, so no port completes a transfer once the reset has reached its domain.
+While ``scan_mode`` is 1, a multiplexer behind each synchronizer passes the raw
+reset, so the tester controls reset. The minimum length of each reset is given
+in *Lovell-PCC interface*, section Resets.
+
+In ``func`` the wire from each reset pin to its first synchronizer stage is
+bounded by one period of that clock (666.7 ps and 5 ns, clock latency ignored),
+and hold is not checked on it. In ``shift`` the raw reset reaches the registers
+through the bypass and is timed as a data input of its clock.
+
+Clock-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
+
+All paths between ``clk`` and ``reg_clk`` end in a two-flop synchronizer or in
+the core's configuration copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From
+     - To
+     - Receiver
+   * - ``config_request``
+     - ``reg_clk``
+     - ``clk``
+     - ``u_config_core.u_request_sync``, 1 bit
+   * - ``config_transfer`` (the configuration)
+     - ``reg_clk``
+     - ``clk``
+     - Core configuration copy, loaded after the synchronized request
+   * - ``config_done``, ``need_config``, ``status_idle``, ``core_rst_n``
+     - ``clk``
+     - ``reg_clk``
+     - ``u_regfile.u_status_sync``, 4 bits
+   * - ``dropped_gray`` (the Gray-coded ``DROPPED`` count)
+     - ``clk``
+     - ``reg_clk``
+     - ``u_regfile.u_dropped_sync``, 8 bits
+
+The configuration travels in a holding register on ``reg_clk``, which is loaded
+only while the handshake is idle. The core loads its copy only after the
+synchronized request has arrived, at least two ``clk`` cycles after the data
+settled. In ``func`` the constraints bound all crossings in both directions by
+one ``clk`` period (666.7 ps, clock latency ignored), which keeps the bits of
+the configuration and of the Gray count within one cycle of each other, and hold
+is not checked on the crossings. In ``shift`` the bound is one shift period
+(10 ns).
+
+Floorplan
+---------
+
+The die is an L. The north-east corner of the bounding box, a third of the width
+and half of the height, is left to the entropy coder. Data flows from west to
+east. Pixels enter on the west edge and the syntax leaves on the two notch edges
+near the inner corner. The register port, the clock and reset pins and the scan
+pins are on the south edge.
+
+Size
+^^^^
+
+The outline is derived from the synthesized netlist each time the floorplan is
+built, until you freeze it by setting ``die_size`` in ``flow/settings.tcl``. The
+standard-cell area is grown by 8% for placement and timing repair and by 3% for
+the clock tree, and each flop adds the difference to its scan twin. Cells and
+macros must then fill 57% of the L-shaped core. For the current netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Area (um2)
+     - Derivation
+   * - Standard cells
+     - 11,290.7
+     - Synthesized netlist, 16,566 flops among them
+   * - Repair and clock tree
+     - 1,242.0
+     - 11% of the standard cells
+   * - Scan twins
+     - 1,207.7
+     - ``SDFHxN`` less ``DFFHQNxN``, summed over the flops
+   * - Cells at the end
+     - 13,740.4
+     - Sum of the three rows above
+   * - Macros
+     - 8,047.9
+     - The ten SRAMs
+   * - L core needed
+     - 38,225.1
+     - (13,740.4 + 8,047.9) / 0.57
+
+The core is the die less a margin m of 1.08 um (four rows) on each edge, the
+notch edges included. For a die of width W and height H = aW, the notch is W/3
+by H/2 and the L core is (W - 2m)(aW - 2m) - aW²/6. The aspect a is 205/215,
+that of the first estimate of the outline. Setting the L core to the area needed
+gives a quadratic in W, whose root (221.99 um) is rounded to the outline step of
+0.54 um, and H and the notch are rounded to the same step. The current result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Current value
+   * - Die bounding box
+     - 221.94 x 211.68 um, 46,980 um2
+   * - Notch
+     - 73.98 x 105.84 um, from (147.96, 105.84) to the north-east corner
+   * - Die
+     - 39,150 um2
+   * - Core bounding box
+     - (1.08, 1.08) to (220.86, 210.60), 46,048 um2
+   * - L core
+     - 38,218 um2, filled to 57.0% by the cells and macros expected
+
+Taps come on top of the 57%. The current layout has 54.2% of the L core in use
+after the scan swap, before any repair, and 57.7% once routed. Note that the
+floorplan step reports the area of the core's bounding box as the core area, and
+a utilization of 42% against it. Read the utilization from the stage reports
+(``1_floorplan.rpt`` and so on), which count cells, taps and macros against the
+L.
+
+Macros
+^^^^^^
+
+Each SRAM has its pins on one side edge, at the west as drawn (R0) and at the
+east when mirrored (MY). Each macro is turned to face the logic that it serves,
+its corner is snapped to the grid of the M4 pins (0.432 by 0.048 um), and it is
+fixed before the taps are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Outline (um)
+     - Orientation
+     - Lower-left corners in the current layout (um)
+   * - Pixel buffer, banks 0 and 1
+     - 33.25 x 46.80
+     - MY
+     - (19.44, 1.10), (19.44, 64.13)
+   * - Above-row palettes, banks 0 and 1
+     - 16.72 x 84.00
+     - MY
+     - (1.30, 126.58), (32.40, 126.58)
+   * - Color cache, banks 0 to 3
+     - 8.36 x 42.00
+     - MY, R0, MY, R0
+     - (84.67, 168.58), (107.14, 168.58), (115.78, 168.58), (138.24, 168.58)
+   * - Output FIFO, banks 0 and 1
+     - 16.72 x 21.60
+     - R0
+     - (130.03, 144.82), (130.03, 121.06)
+
+The pixel-buffer banks stand 18.36 um in from the west edge of the core, with
+their pins facing the lanes. The column west of them holds the ingress's beat
+registers and write skid, about 1,000 flops. Their write data, some 700 nets,
+crosses the banks to the pins. Over a bank only M6 runs east and west, so the
+16.2 um channel between the banks carries the rest on M2 and M4.
+
+The above-row banks stand upright in the north-west corner with their pins
+facing the seeder, and the western bank keeps a 14.04 um channel for its pins
+and registers. The color-cache banks stand in two back-to-back pairs along the
+north edge, the last with its back to the notch. Each pair faces a 14.04 um
+channel, which holds the lookup and forwarding registers of both banks. A 14 um
+channel has about 10 um of rows and some 290 M5 tracks, enough for the 267 pins
+of an above-row bank or the 150 of two color-cache banks.
+
+The output-FIFO banks are stacked under the color cache against the notch, with
+their pins facing west to the packer. The corner below them is left to the
+output registers at the syntax pins. The two banks stand two halos (2.16 um)
+apart, because the lowest pin of the upper bank lies 0.05 um above its edge and
+its wire shorted to the lower bank's rail when the banks touched.
+
+Two placement blockages protect the pixel-buffer channel. A soft blockage over
+the channel keeps global placement out, while legalization and repair may still
+use it, because the channel overflowed at its west mouth when it was filled with
+logic. A blockage at 50% density covers the ingress column over the channel's
+height and 4.32 um beyond it on either side, where the crossing wires gather. It
+stops 0.54 um short of the row ends, whose end caps are fixed.
+
+Rows are cut 2.16 um beside each macro, which lets its M4 pins drop to M5 before
+the first cell, and 1.08 um above and below it, which leaves room for the rail
+ends. Tap cells (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along the rows
+and also serve as end caps. The current layout has 1,706 taps and 3,180 end
+caps.
+
+Pins
+^^^^
+
+The syntax pins are placed one by one near the notch's inner corner, where the
+output registers stand. The other groups are spread over their edge ranges at
+least four tracks apart, on M4 and M6 on the west edge and on M5 and M7 on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge
+     - Range
+   * - ``pix_*``
+     - 253
+     - West
+     - From the core's south edge to the height of the notch (1.08 to
+       104.76 um)
+   * - ``syn_data[63:32]``, ``syn_valid``, ``syn_ready``
+     - 34
+     - West notch edge, M4
+     - 1.5 to 24 um above the inner corner
+   * - ``syn_data[31:0]``, ``syn_first``, ``syn_last``
+     - 34
+     - South notch edge, M5
+     - 1.5 to 24 um east of the inner corner
+   * - ``reg_*``
+     - 75
+     - South
+     - 5 to 60 um west of the middle
+   * - ``clk``, ``rst_n``
+     - 2
+     - South
+     - Within 3 um of the middle
+   * - ``scan_*``
+     - 36
+     - South
+     - 5 to 60 um east of the middle
+
+Power grid
+^^^^^^^^^^
+
+The block has one VDD and one VSS. Straps of the two nets alternate, so on M5
+and M6 a VDD and a VSS strap lie 2.7 um apart, and on M8 and M9 they form pairs
+2.7 um apart, centre to centre. Each M8 strap lies midway between two M6 straps,
+so the via stacks from M5 to M8 meet no M6 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.27 (rows)
+     -
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 5.4
+     - 0.3
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 5.4
+     - 0.513
+   * - M8
+     - Horizontal mesh
+     - 1.6
+     - 21.6
+     - 1.863
+   * - M9
+     - Vertical mesh, supply pins
+     - 1.6
+     - 21.6
+     - 10.8
+
+The rails on M1 and M2 are joined to each other and to the M5 straps, the M5
+straps to M6 and to the M8 mesh, and M8 to M9. The stack from M5 to M8 and the
+M8 to M9 vias are laid with wider cut pitches (0.078 and 0.114 um), because the
+default cuts stand closer than the rules allow. The SRAM supply pins on M4
+connect to the M5 straps above them. The technology view gives M8 and M9 no
+resistance, which stops IR analysis, so the flow sets the extraction rules'
+values for them.
+
+Routing and placement
+^^^^^^^^^^^^^^^^^^^^^
+
+Signals are routed on M2 to M7, since M1 holds the cell pins and the rails, and
+clocks on M4 to M7. M8 and M9 carry only the supply mesh. Over a macro, which
+blocks M1 to M4, signals use M5 to M7. Global routing keeps a quarter of M2 and
+M3 in hand for pin access and a tenth of M4 to M7.
+
+Global placement is timing-driven at a target density of 62%. The plan had the
+lanes in the centre of the south band around the central palette, the
+accumulators, dividers and escape selector below the notch, and the coder with
+the color cache and output FIFO in the north band against the notch. Only the
+ingress is held to a region, the column west of the pixel buffer from the core's
+south edge to the top of the upper bank, (1.08, 1.08) to (17.28, 110.93) in the
+current layout. Left alone, the placer draws the beat registers to the write
+pins on the far side of the banks and the column stays empty. The region is
+inclusive, so other cells may still use its room. All other units are placed
+freely. In the current layout the
+accumulators, dividers and central palette sit north of the lanes, east of the
+above-row banks, and the coder's result buffers, palette mapper, predictor and
+run coder sit below the notch.

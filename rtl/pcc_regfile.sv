@@ -235,19 +235,24 @@ module pcc_regfile
   assign complete = (handshake_state == HANDSHAKE_REQUEST) & done_synced;
 
   // Four-phase handshake
+  // The request has a flop of its own, so the core's synchronizer samples one register and never a decode
+  // of the state, which could glitch.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       handshake_state <= HANDSHAKE_IDLE;
+      config_request <= 1'b0;
     end else begin
       case (handshake_state)
         HANDSHAKE_IDLE: begin
           if (load) begin
             handshake_state <= HANDSHAKE_REQUEST;
+            config_request <= 1'b1;
           end
         end
         HANDSHAKE_REQUEST: begin
           if (done_synced) begin
             handshake_state <= HANDSHAKE_RELEASE;
+            config_request <= 1'b0;
           end
         end
         default: begin
@@ -258,8 +263,6 @@ module pcc_regfile
       endcase
     end
   end
-
-  assign config_request = (handshake_state == HANDSHAKE_REQUEST);
 
   // Holding register, kept through this reset so that the core never
   // loads a mix of two sets

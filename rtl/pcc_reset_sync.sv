@@ -20,6 +20,11 @@ module pcc_reset_sync (
   );
 
   // The tester drives reset directly in test mode
-  assign rst_n = scan_mode ? raw_rst_n : synced_rst_n;
+  pcc_test_mux u_bypass (
+    .test_select  (scan_mode),
+    .test_value   (raw_rst_n),
+    .mission_value(synced_rst_n),
+    .value        (rst_n)
+  );
 
 endmodule

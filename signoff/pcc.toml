@@ -39,3 +39,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops take their scan twins after the floorplan and are stitched into 17 chains after global placement; scan_out is tied low in the RTL"
+
+# Register write data above the widest field
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 11, and the interface specification ignores writes to bits outside the fields"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset enters a two-flop synchronizer of its own clock, and scan_mode at 0 holds the bypass on the synchronized reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.config_done", "u_config_core.need_config", "u_config_core.status_idle", "u_ingress.dropped_gray", "u_core_reset.u_sync.q", "u_regfile.config_request"]
+reason = "status bits, the core's reset and the Gray-coded DROPPED count into reg_clk, and the configuration request into clk, each one register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.config_transfer"]
+reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
