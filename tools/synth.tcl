@@ -27,8 +27,8 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC)
 
-# Build
-synthesize -effort $::env(EFFORT)
+# Build, keeping the inner stages as hints for the equivalence check
+synthesize -effort $::env(EFFORT) -stages $out_dir/stages
 report_results
 report_checks -path_count 5 -format end
 write_netlist $out_dir/synth.v
