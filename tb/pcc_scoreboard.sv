@@ -125,6 +125,13 @@ package pcc_scoreboard;
       return 0;
     endfunction
 
+    // True when every configuration possible at that time has CONTROL.enable set
+    function bit enable_certain(realtime time_now);
+      for (int e = oldest_allowed(time_now); e <= newest_allowed(time_now); e++)
+        if (!epochs[e].enable) return 0;
+      return 1;
+    endfunction
+
     function void block_arrived(block_t block, realtime accepted);
       arrival_t arrival;
       arrival.block = block;

@@ -16,6 +16,9 @@ module pcc_tb;
   localparam int LANES = 8;
 `endif
   localparam int BLOCK_CYCLES = 48 * 8 / LANES;
+  localparam int SLOTS = 16;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RESET_SYNC_CYCLES = 2;
   localparam realtime REG_HALF_NS = 2.5;
   localparam realtime REG_DRIVE_NS = 1.0;
 
@@ -195,9 +198,11 @@ module pcc_tb;
   int      held_beats = 0;
   int      words_taken = 0;
   int      ready_after_release = -1;
+  realtime ready_rose_at = 0.0;
   realtime last_write_ack = 0.0;
   realtime last_write_request = 0.0;
   realtime core_asserted_at = 0.0;
+  bit      core_reset_acted = 1'b0;
 
   always @(posedge clk) begin
     clk_cycle++;
@@ -209,6 +214,12 @@ module pcc_tb;
       core_release_age++;
       if (ready_after_release < 0 && pix_ready === 1'b1) begin
         ready_after_release = core_release_age;
+        ready_rose_at = $realtime;
+
+        // Sampled one edge late, so the earliest legal age is one above the synchronizer and the sweep
+        if (ready_after_release <= RESET_SYNC_CYCLES + SWEEP_CYCLES)
+          fail($sformatf("pix_ready high %0d cycles after rst_n rose, before the %0d-cycle cache sweep could end",
+                         ready_after_release - 1, SWEEP_CYCLES));
 
         // A write may not finish before the cache is emptied and the configuration loaded. The
         // acknowledge of a write that the core loaded just before the reset may still be crossing
@@ -255,10 +266,35 @@ module pcc_tb;
     end
   endfunction
 
+  // Blocks that may hold a pixel-buffer slot, the one being received included
+  function automatic int blocks_held();
+    return sb.pending_blocks() + ((frame_state == IN_BLOCK) ? 1 : 0);
+  endfunction
+
+  bit          syn_stalled = 0;
+  logic [65:0] syn_stalled_word;
+  int          syn_stalls = 0;
+  int          slot_full_holds = 0;
+
   // Sample in mid-cycle what the next rising edge will see
   always @(negedge clk) begin
     realtime edge_time;
     edge_time = $realtime + clk_low_ns;
+
+    // Judge the syntax stream only once the core reset has acted
+    // From power-up the output register may hold any value until the synchronized reset clears it, two
+    // edges after rst_n falls.
+    if (core_reset_age >= 2) core_reset_acted = 1'b1;
+
+    // Check the syntax word held since the last edge
+    if (core_reset_acted && syn_stalled && syn_valid === 1'b1) begin
+      syn_stalls++;
+      if ({syn_data, syn_first, syn_last} !== syn_stalled_word)
+        fail($sformatf("syntax word changed from %017x to %017x at %0.3f ns while syn_ready was low",
+                       syn_stalled_word, {syn_data, syn_first, syn_last}, edge_time));
+    end
+    syn_stalled = syn_valid === 1'b1 && syn_ready !== 1'b1;
+    syn_stalled_word = {syn_data, syn_first, syn_last};
     if (core_reset_age >= 2) begin
       if (pix_ready !== 1'b0) fail($sformatf("pix_ready high at %0.3f ns while the core is in reset", edge_time));
       if (syn_valid !== 1'b0) fail($sformatf("syn_valid high at %0.3f ns while the core is in reset", edge_time));
@@ -273,9 +309,16 @@ module pcc_tb;
       if (full_rate_check) begin
         fail($sformatf("beat held back at %0.3f ns with blocks at full rate", edge_time));
       end
+
+      // Once configured with enable set, only full slots hold the stream back
+      if (ready_after_release >= 0 && sb.enable_certain(edge_time)) begin
+        slot_full_holds++;
+        if (blocks_held() < SLOTS)
+          fail($sformatf("beat held back at %0.3f ns with only %0d blocks held", edge_time, blocks_held()));
+      end
     end
     if (beat_taken) take_beat(edge_time);
-    if (syn_valid === 1'b1 && syn_ready === 1'b1) begin
+    if (core_reset_acted && syn_valid === 1'b1 && syn_ready === 1'b1) begin
       if ($isunknown({syn_data, syn_first, syn_last}))
         fail($sformatf("syntax word unknown at %0.3f ns", edge_time));
       words_taken++;
@@ -348,6 +391,7 @@ module pcc_tb;
         core_releases++;
         ready_after_release = -1;
         frame_state = WAIT_FIRST;
+        dropped_expected = 0;
         sb.core_reset($realtime);
         if (skip_to_first) begin
           if (offering && !offer.first) offering = 0;
@@ -428,6 +472,8 @@ module pcc_tb;
   bit      previous_ack = 0;
   int      writes_done = 0;
   int      longest_write = 0;
+  int      shortest_write = 0;
+  int      last_write_edges = 0;
   int      reads_done = 0;
   int      aborted_transfers = 0;
 
@@ -521,7 +567,10 @@ module pcc_tb;
     if (aborted) aborted_transfers++;
     if (acked && write) begin
       writes_done++;
+      last_write_edges = edges;
       if (edges > longest_write) longest_write = edges;
+      if (settled >= 4 && core_reset_reg_age == 0 && (shortest_write == 0 || edges < shortest_write))
+        shortest_write = edges;
     end
     if (acked && !write) begin
       reads_done++;
@@ -570,6 +619,14 @@ module pcc_tb;
     repeat (4) reg_sync();
     read_register(STATUS, value);
     if (value !== 32'h1) fail($sformatf("STATUS reads %08x when idle, expected 00000001", value));
+  endtask
+
+  task automatic check_dropped();
+    bit [31:0] value;
+    repeat (4) reg_sync();
+    read_register(DROPPED, value);
+    if (value !== 32'(dropped_expected % 256))
+      fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped_expected % 256));
   endtask
 
   task automatic configure(bit [3:0] control, int seed_threshold, int escape_threshold, int shift, int passes);
@@ -685,6 +742,76 @@ module pcc_tb;
     return stim.corners(column, 1'b1, stim.chance(20), odd, rows);
   endfunction
 
+  // Eight entries a few codes apart along one component, so that distances to neighbours differ by
+  // a step or two. Row r seeds entry r at column 0, and every column shows every entry.
+  function automatic block_t ladder_block(int column, int step, bit jitter);
+    block_t block;
+    color_t rung [8];
+    int     base [3];
+    int     axis;
+    block = stim.empty_block(column, 1'b1, 1'b0);
+    axis = stim.below(3);
+    for (int c = 0; c < 3; c++) base[c] = stim.between(40, 980 - 8 * step);
+    for (int e = 0; e < 8; e++) begin
+      int value [3];
+      value = base;
+      value[axis] += e * step;
+      rung[e] = stim.make_color(value[0], value[1], value[2]);
+    end
+    for (int row = 0; row < 8; row++) begin
+      for (int col = 0; col < 8; col++) begin
+        block.pixels[8*row + col] = rung[(row + col) % 8];
+        if (jitter && col != 0) block.pixels[8*row + col] = stim.near(rung[(row + col) % 8], step);
+      end
+    end
+    return block;
+  endfunction
+
+  function automatic color_t fresh_color(const ref color_t used [$]);
+    color_t color;
+    bit     known;
+    do begin
+      color = stim.any_color();
+      known = 0;
+      foreach (used[i]) if (used[i] == color) known = 1;
+    end while (known);
+    return color;
+  endfunction
+
+  // Blocks of one color per row whose entries reuse predictor colors in a shuffled order, so that
+  // the predictor positions of the entries come in every order
+  task automatic push_shuffled_blocks(int count, int column);
+    color_t pool [$];
+    block_t block;
+    block = stim.empty_block(column, 1'b1, 1'b1);
+    for (int row = 0; row < 8; row++) begin
+      pool.push_back(fresh_color(pool));
+      for (int col = 0; col < 8; col++) block.pixels[8*row + col] = pool[row];
+    end
+    push_block(block, 0);
+    for (int i = 0; i < count; i++) begin
+      int pick [$];
+      while (pick.size() < 8) begin
+        int  k;
+        bit  taken;
+        k = stim.below(pool.size());
+        taken = 0;
+        foreach (pick[j]) if (pick[j] == k) taken = 1;
+        if (!taken) pick.push_back(k);
+      end
+
+      // Bring in a new color now and then
+      if (stim.chance(25) && pool.size() < 24) begin
+        pool.push_back(fresh_color(pool));
+        pick[stim.below(8)] = pool.size() - 1;
+      end
+      block = stim.empty_block(column + 1 + i % 8, 1'b1, 1'b0);
+      for (int row = 0; row < 8; row++)
+        for (int col = 0; col < 8; col++) block.pixels[8*row + col] = pool[pick[row]];
+      push_block(block, 0);
+    end
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -732,7 +859,9 @@ module pcc_tb;
   endtask
 
   task automatic run_partial();
-    int first;
+    int  first;
+    int  settled;
+    real per_block;
     $display("partial: one block in three, desktop content");
     configure(4'hF, 'h040, 'h100, 2, 4);
     stim.scheme[0] = stim.make_color(stim.between(800, 1023), stim.between(800, 1023), stim.between(800, 1023));
@@ -755,6 +884,23 @@ module pcc_tb;
     if (sb.passes_count[2] * 4 < sb.blocks_checked * 3) fail("fewer than three quarters of the blocks settled in two passes");
     if (sb.palette_total < 2 * sb.blocks_checked || sb.palette_total > 4 * sb.blocks_checked)
       fail("partial content is not about three colors");
+
+    // Blocks of one column wait for each other's stored palette. A block that settles after R2 stores
+    // it in its fifth slot, so the next one seeds seven slots after it, against eleven for four passes.
+    $display("partial: a tile one block wide, blocks back to back");
+    tile_position = 0;
+    first = sb.blocks_checked;
+    settled = sb.passes_count[2];
+    push_tile_blocks(24, 1, 0, 3);
+    wait_drained(24 * 12 * BLOCK_CYCLES + 4000);
+    per_block = sb.cycles_per_block(first + 4, sb.blocks_checked - 1, real'(clk_high_ns + clk_low_ns));
+    settled = sb.passes_count[2] - settled;
+    $display("partial: one-column tile at %0.2f cycles per block, %0d of %0d blocks settled after two passes",
+             per_block, settled, sb.blocks_checked - first);
+    if (settled != sb.blocks_checked - first) fail("not every block of the one-column tile settled after two passes");
+    else if (per_block <= 0.0 || per_block > 7.5 * real'(BLOCK_CYCLES) / 6.0)
+      fail($sformatf("one-column tile of settled blocks at %0.2f cycles per block, limit %0.1f", per_block,
+                     7.5 * real'(BLOCK_CYCLES) / 6.0));
   endtask
 
   task automatic run_idle();
@@ -789,6 +935,7 @@ module pcc_tb;
     bit [31:0] value;
     bit        acked;
     realtime   acked_at;
+    int        late_acks = 0;
     $display("reset_core: rst_n alone in mid-traffic, 4 cycles long");
     configure(4'b1011, 'h030, 'h0C0, 5, 3);
     syn_ready_percent = 80;
@@ -826,6 +973,29 @@ module pcc_tb;
       $display("reset_core: reset %0d released at %0.1f ns, pix_ready high %0d cycles later", i, core_released_at,
                ready_after_release);
     end
+
+    // Core reset in each reg_clk cycle of a write, so that some acknowledges are already crossing back
+    $display("reset_core: rst_n in each cycle of a configuration write");
+    syn_ready_percent = 100;
+    for (int offset = 0; offset < 14; offset++) begin
+      bit      acked;
+      realtime acked_at;
+      fork
+        reg_transfer(1'b1, SEED_THRESHOLD, 32'(stim.between(0, 200)), value, acked, acked_at);
+        begin
+          while (!transfer_open) @(posedge clk);
+          repeat (offset) @(posedge reg_clk);
+          reset_cycles = 4;
+          reset_countdown = 0;
+        end
+      join
+      while (!rst_n || ready_after_release < 0) @(posedge clk);
+      if (acked && acked_at > core_asserted_at && acked_at < ready_rose_at) late_acks++;
+      push_block(mixed_block(offset, 1'b1, 1'b1), 0);
+      wait_drained(10000);
+    end
+    $display("reset_core: %0d writes acknowledged after rst_n fell", late_acks);
+    if (late_acks == 0) fail("no write was acknowledged after rst_n fell");
 
     // Long core reset with a write waiting on it
     $display("reset_core: long reset with a write and a status read during it");
@@ -867,9 +1037,17 @@ module pcc_tb;
           repeat (offset) reg_sync();
           register_reset(4);
 
-          // Access in the first cycle after the release
-          read_register(ID, read_back);
-          if (read_back !== mirror_read(ID)) fail($sformatf("ID reads %08x after a register reset", read_back));
+          // Access in the first cycle after the release. A write has to wait for the transfer of the
+          // reset values, which is a whole transfer more than a write on an idle port.
+          if (offset % 2) begin
+            write_register(ESCAPE_THRESHOLD, 32'(stim.between('h080, 'h100)));
+            if (last_write_edges < shortest_write + 4)
+              fail($sformatf("write raised as the register reset ended took %0d cycles, a write alone %0d",
+                             last_write_edges, shortest_write));
+          end else begin
+            read_register(ID, read_back);
+            if (read_back !== mirror_read(ID)) fail($sformatf("ID reads %08x after a register reset", read_back));
+          end
         end
       join
       if (offset % 4 == 0) begin
@@ -882,8 +1060,8 @@ module pcc_tb;
     end
     traffic_on = 0;
     wait_drained(30000);
-    $display("reset_reg: %0d register resets, %0d transfers cut, writes take up to %0d cycles",
-             reg_releases, aborted_transfers, longest_write);
+    $display("reset_reg: %0d register resets, %0d transfers cut, writes take %0d to %0d cycles",
+             reg_releases, aborted_transfers, shortest_write, longest_write);
     check_idle_status();
   endtask
 
@@ -971,6 +1149,26 @@ module pcc_tb;
     wait_drained(20000);
     if (sb.cleared_blocks != cleared_before + 1) fail("a pending cache clear was not taken by exactly one block");
 
+    // Field clamps and bits outside the fields, each read back and used by a block
+    $display("config: field clamps and unlisted bits");
+    foreach (clamp_addresses[i]) begin
+      write_register(clamp_addresses[i], clamp_values[i]);
+      check_register(clamp_addresses[i]);
+      if (i % 3 == 2) begin
+        push_block(cache_block(stim.below(256), 2, 30), 0);
+        wait_drained(10000);
+      end
+    end
+    write_register(ID, 32'hFFFF_FFFF);
+    check_register(ID);
+    write_register(STATUS, 32'hFFFF_FFFF);
+    write_register(DROPPED, 32'hFFFF_FFFF);
+    check_idle_status();
+    check_dropped();
+    write_register(6'h2A, 32'hFFFF_FFFF);
+    check_register(6'h2A);
+    configure(4'hF, 'h040, 'h120, 2, 4);
+
     // Register contents
     foreach (mirror_read_addresses[i]) check_register(mirror_read_addresses[i]);
     for (int a = 8; a < 64; a += 9) check_register(6'(a));
@@ -980,6 +1178,16 @@ module pcc_tb;
              writes_done, sb.cleared_blocks, sb.most_hypotheses);
     if (sb.most_hypotheses < 2) fail("no block fell inside a write's window");
   endtask
+
+  // Writes of the clamp section: only the field bits are read, then clamped
+  bit [5:0]  clamp_addresses [18] = '{
+    ESCAPE_SHIFT, ESCAPE_SHIFT, ESCAPE_SHIFT, ESCAPE_SHIFT, ESCAPE_SHIFT, ESCAPE_SHIFT,
+    MAX_PASSES, MAX_PASSES, MAX_PASSES, MAX_PASSES, MAX_PASSES, MAX_PASSES,
+    SEED_THRESHOLD, ESCAPE_THRESHOLD, CONTROL, CONTROL, SEED_THRESHOLD, ESCAPE_THRESHOLD};
+  bit [31:0] clamp_values [18] = '{
+    32'h0000_0010, 32'h0000_000A, 32'h0000_001A, 32'h0000_0009, 32'h0000_0007, 32'hFFFF_FFF3,
+    32'h0000_0005, 32'h0000_000F, 32'h0000_0008, 32'h0000_0000, 32'hFFFF_FFFB, 32'h0000_000C,
+    32'hFFFF_F123, 32'hABCD_E0FF, 32'hFFFF_FFEF, 32'hFFFF_FFFF, 32'h0000_0040, 32'h0000_0190};
 
   task automatic run_backpressure();
     int held_before;
@@ -1024,6 +1232,12 @@ module pcc_tb;
     $display("tiles: %0d blocks, %0d seeded from above, %0d below the top without a stored palette",
              sb.blocks_checked, sb.seeded_blocks, sb.unseeded_below_top);
     if (sb.unseeded_below_top < 4) fail("blocks of unwritten columns were not coded unseeded");
+
+    // Reused entries in every order of their predictor positions
+    $display("tiles: predictor colors reused in shuffled entry orders");
+    push_shuffled_blocks(24, 40);
+    wait_drained(20000);
+    $display("tiles: %0d blocks", sb.blocks_checked);
   endtask
 
   task automatic run_seed();
@@ -1063,6 +1277,12 @@ module pcc_tb;
     wait_drained(10000);
     $display("seed: %0d blocks, %0d seeded, %0d unseeded", sb.blocks_checked, sb.seeded_blocks, sb.unseeded_blocks);
     if (sb.seeded_blocks < 8 || sb.unseeded_blocks < 4) fail("seed cases not reached");
+
+    // Near ties between entries in every lane
+    $display("seed: ladders of entries one to three codes apart");
+    write_register(MAX_PASSES, 32'd4);
+    for (int i = 0; i < 12; i++) push_block(ladder_block(100 + i, (i < 6) ? 1 + i % 3 : 2 + i % 3, i >= 6), 0);
+    wait_drained(20000);
   endtask
 
   task automatic run_cache();
@@ -1150,6 +1370,21 @@ module pcc_tb;
     $display("framing: %0d blocks coded, DROPPED reads %0d, expected %0d", sb.blocks_checked, value, dropped_expected);
     if (value !== 32'(dropped_expected % 256)) fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped_expected % 256));
     if (dropped_expected < 5) fail("too few framing errors sent");
+
+    // A core reset clears the count, which then goes on from zero
+    $display("framing: DROPPED across a core reset");
+    reset_cycles = 4;
+    reset_countdown = 0;
+    while (rst_n) @(posedge clk);
+    while (!rst_n) @(posedge clk);
+    while (pix_ready !== 1'b1) @(posedge clk);
+    check_dropped();
+    for (int row = 0; row < 2; row++) push_beat(junk_beat(), row == 0, 0);
+    push_block(mixed_block(2, 1'b1, 1'b1), 0);
+    wait_drained(20000);
+    check_dropped();
+    $display("framing: DROPPED reads %0d after the reset and one cut block", dropped_expected);
+    if (dropped_expected != 1) fail("the cut block after the reset was not counted once");
   endtask
 
   // Model against the reference blocks
@@ -1276,6 +1511,8 @@ module pcc_tb;
   function automatic void summary();
     $display("%s: %0d blocks sent, %0d checked, %0d lost to resets, %0d words, %0d register writes, %0d reads",
              test_name, sb.blocks_arrived, sb.blocks_checked, sb.blocks_discarded, sb.words_checked, writes_done, reads_done);
+    $display("%s: %0d cycles with a word held on a low syn_ready, %0d beats held back by full slots",
+             test_name, syn_stalls, slot_full_holds);
   endfunction
 
   task automatic finish_run();
