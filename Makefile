@@ -1,6 +1,7 @@
 # Lovell-PCC build
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk mk/*.mk))
 
 SHELL := /bin/bash
@@ -56,7 +57,7 @@ export EFFORT ?= medium
 export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
-.PHONY: views layout-script check-route check-route-faults signoff-function signoff-early ci-layout ci
+.PHONY: signoff views layout-script check-route check-route-faults signoff-function signoff-early ci-layout ci
 .PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
 all: gds
 
@@ -126,9 +127,14 @@ $(VIEWS_DIR)/pcc_%.lib: $(BUILD_DIR)/9_final.odb flow/views.tcl
 	if [ $* = SS ]; then python3 scripts/lef_outline.py $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def; fi
 
 # Picture of the placed layout
-picture: $(BUILD_DIR)/placed.png
+picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_repair_timing.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_repair_timing.def PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_repair_timing.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1200 \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+# Small picture of the final layout for the README
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/9_final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=560 \
 	  openroad -no_splash -exit scripts/picture.tcl
 
 # Floorplan rules on the placed layout
@@ -168,6 +174,18 @@ signoff-function:
 
 signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+
+# Whole sign-off: every result from the checkout to GDS, the sign-off run and the project's own scripts
+# Each own script runs even after another has failed, and the target fails if any did.
+OWN_CHECKS := check-route check-route-faults scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault \
+  bench-lanes4 metrics metrics-fault power power-faults
+signoff: gds views picture
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration
 # The function checks run beside the layout flow, and the layout's own checks follow it.

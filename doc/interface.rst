@@ -500,9 +500,10 @@ after the core leaves reset, so the first block after a core reset uses the
 programmed values.
 
 ``reg_ack`` falls within two ``reg_clk`` cycles of ``reg_rst_n`` falling and
-stays low while the register reset lasts. A request that is raised as the
-register reset ends is acknowledged up to four cycles after it is raised. A configuration transfer
-that was in progress either completes in the core with the whole set that was
+stays low while the register reset lasts. A read that is raised as the
+register reset ends is acknowledged up to four cycles after it is raised. A
+write raised then waits for the transfer of the reset values, as described
+below. A configuration transfer that was in progress either completes in the core with the whole set that was
 sent, or is not loaded. When the register reset ends, the register file sends
 its reset values to the core. A write that had been requested but not
 acknowledged must be requested again.

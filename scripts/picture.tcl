@@ -24,6 +24,6 @@ gui::show {
         foreach pattern $patterns { select -type Inst -name $pattern -highlight $group }
     }
     gui::clear_selections
-    save_image -width 1200 $::env(PICTURE_PNG)
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
 puts "Wrote $::env(PICTURE_PNG)"
