@@ -17,8 +17,8 @@ set notch_width_share [expr {1.0 / 3.0}]
 set notch_height_share 0.5
 set core_margin 1.08
 
-# Frozen outline in um (width height); empty while it is still derived from the netlist
-set die_size {}
+# Frozen outline in um (width height), set at RTL freeze from the derivation above
+set die_size {221.94 211.68}
 
 # Grid steps in um
 set site_width 0.054
