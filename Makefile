@@ -57,7 +57,7 @@ export EFFORT ?= medium
 export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
-.PHONY: signoff views layout-script check-route check-route-faults signoff-function signoff-early ci-layout ci
+.PHONY: signoff views layout-script check-route check-route-faults signoff-function signoff-early ci-function ci-layout ci
 .PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
 all: gds
 
@@ -191,10 +191,14 @@ signoff: gds views picture
 # The function checks run beside the layout flow, and the layout's own checks follow it.
 ci-layout: route
 	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route check-route-faults
+	$(MAKE) equiv scan-sim scan-sim-fault
+
+ci-function: signoff-function
+	$(MAKE) fourstate fourstate-fault bench-lanes4
 
 ci:
-	$(MAKE) -j2 signoff-function ci-layout
-	@echo "ci: function, layout and early sign-off checks passed"
+	$(MAKE) -j2 ci-function ci-layout
+	@echo "ci: function, layout, equivalence and early sign-off checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

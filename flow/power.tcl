@@ -20,8 +20,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the straps to the mesh
 # The stack from M5 to M8 passes V6, whose default cuts stand closer than the rules allow, and the M8 to
-# M9 vias need a wider pitch than the default for the same reason.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+# M9 vias need a wider pitch than the default for the same reason. Across a whole M8 strap the stack left
+# M6 pads taller than M6 may be and V7 cuts beyond their M7 pad, so its cut rows are limited.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Join the SRAM supply pins on M4 to the straps above them

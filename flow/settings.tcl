@@ -76,6 +76,8 @@ set mesh_m8_offset [expr {$strap_m6_offset + $strap_m6_pitch / 4}]
 set mesh_m9_offset [expr {$mesh_pitch / 2}]
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+# Six rows at 0.078 um keep the M6 pad of the M5 to M8 stack under the 0.64 um that M6 allows across it.
+set stack_rows_m5_m8 6
 
 # Resistance of the upper mesh
 # The technology view gives M8 and M9 no resistance, which stops IR analysis, so the extraction rules'
