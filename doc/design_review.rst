@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was
-written. Each row gives a failing case that was shown on the plan, its
+The plan was reviewed twice against the requirements, the first time before
+the RTL was written and the second once it stood. Each row gives a failing case that was shown on the plan, its
 severity, the fix now in the specification, and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` plusarg. Flow runs are
 recorded under ``runs/``.

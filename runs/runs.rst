@@ -1,0 +1,189 @@
+Runs
+====
+
+Every run is at full size, eight lanes, with 4 threads, and repeats exactly at
+that thread count. Slack is in ps, at SS for setup and FF for hold, from the
+flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
+where the row says so. Overflow counts global-routing edges over the adjusted
+capacity. DRC counts the router's markers in the final stage. Area is the
+standard-cell area in um2, fillers and taps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R1
+     - before 7263b0a
+     - sign-off timing on the first routed layout
+     - +10.7
+     - 0
+     - -22.6 (shift)
+     - n/a
+     - 136
+     - n/a
+     - ``r1_first_signoff_timing.rst``
+   * - R2
+     - 7263b0a
+     - placement
+     - +17.5
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - 13,077
+     - ``r2_flow.rst``
+   * - R2
+     - 7263b0a
+     - global route
+     - +7.3
+     - 0
+     - +10.0
+     - 6 edges, 6 tracks
+     - n/a
+     - 13,869
+     - ``r2_flow.rst``
+   * - R2
+     - 7263b0a
+     - final
+     - +7.8
+     - 0
+     - +8.4
+     - n/a
+     - 136
+     - 13,869
+     - ``r2_flow.rst``
+   * - R3
+     - 7263b0a
+     - sign-off layout checks on R2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off)
+     - 13,869
+     - ``r3_signoff_layout.rst``
+   * - R4
+     - 7263b0a
+     - sign-off timing on R2
+     - -3,684 (func, scan_in)
+     - -57,630
+     - -12.8 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - ``r4_signoff_timing.rst``
+   * - R5
+     - e778c64
+     - final, same layout as R2
+     - +7.8
+     - 0
+     - +8.4
+     - 6 edges, 6 tracks
+     - 136
+     - 13,869
+     - ``r4_signoff_timing.rst``
+   * - R6
+     - 7880da1
+     - final
+     - +6.9
+     - 0
+     - +8.2
+     - 18 edges, 18 tracks
+     - 136
+     - 14,006
+     - ``r6_r7_freeze.rst``
+   * - R7
+     - 7880da1
+     - whole sign-off on R6: gatesim and drc fail
+     - +14.7 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - n/a
+     - 0 (sign-off routing)
+     - 14,006
+     - ``r6_r7_freeze.rst``
+   * - R8
+     - c85a79d
+     - placement
+     - +21.3
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 13,104
+     - ``r8_pdn_stack.rst``
+   * - R8
+     - c85a79d
+     - final
+     - +7.8
+     - 0
+     - +7.9
+     - 3 edges, 3 tracks
+     - 136
+     - 13,948
+     - ``r8_pdn_stack.rst``
+   * - R9
+     - c85a79d
+     - whole sign-off on R8
+     - see record
+     - 
+     - 
+     - n/a
+     - 
+     - 13,948
+     - ``r9_signoff.rst``
+   * - C1
+     - 419d7e7
+     - CI on a clean checkout, empty HOME: flow to final, own checks
+     - +7.8
+     - 0
+     - +7.9
+     - 3 edges, 3 tracks
+     - 136
+     - 13,948
+     - ``r9_signoff.rst``
+
+Own measurements on the final layout of R8
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target
+     - Result
+   * - P1
+     - ``make power``: the bench's ``idle``, ``partial`` and ``workload`` runs
+       on the final netlist in the simulator, 3,888 cycles each, with the
+       extracted parasitics at TT
+     - 3.093, 11.942 and 50.972 mW of standard-cell power; idle 6.1% and
+       partial 23.4% of full load; 100% of pins annotated; the bench passes on
+       the netlist in all three. 9 passed, 0 failed. ``power-faults`` 4 passed.
+   * - M1
+     - ``make metrics``: one session a corner and mode
+     - Utilization 58.0% of the L core, SLVT 10.5%, 95.8% of flops behind
+       clock gates, ``clk`` insertion 360/267/215 ps and skew 28.7/25.2/23.5 ps
+       at SS/TT/FF, no clock pin over its slew limit. 21 passed, 0 failed.
+       ``metrics-fault`` fails as it must.
+   * - E1
+     - ``make equiv``, ``equiv-fault``
+     - EQUIVALENT (exit 0) in under a minute with ``scan_en`` and
+       ``scan_mode`` at 0; the planted fault is found (exit 1)
+   * - S1
+     - ``make scan-sim``, ``scan-sim-fault``
+     - 17 of 17 chains shift with their lengths (1,026 or 1,027 on ``clk``,
+       112 on ``reg_clk``) and polarity; the broken chain fails
+
+In shift mode the clock gates' test enable is held at 1, and the timer then
+passes no rising edge through them. The metrics script measures the trees in
+that mode with the case analysis lifted and says so. Sign-off times the gated
+registers itself.
