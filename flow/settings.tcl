@@ -76,8 +76,9 @@ set mesh_m8_offset [expr {$strap_m6_offset + $strap_m6_pitch / 4}]
 set mesh_m9_offset [expr {$mesh_pitch / 2}]
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
-# Six rows at 0.078 um keep the M6 pad of the M5 to M8 stack under the 0.64 um that M6 allows across it.
-set stack_rows_m5_m8 6
+# Eight rows at 0.078 um give an M6 pad of 0.60 um in the M5 to M8 stack, under the 0.64 um that M6 allows
+# across it. Six rows gave a 0.44 um pad, but 3.05% of static drop on VSS.
+set stack_rows_m5_m8 8
 
 # Resistance of the upper mesh
 # The technology view gives M8 and M9 no resistance, which stops IR analysis, so the extraction rules'
