@@ -133,12 +133,12 @@ standard-cell area in um2, fillers and taps left out.
      - ``r8_pdn_stack.rst``
    * - R9
      - c85a79d
-     - whole sign-off on R8
-     - see record
-     - 
-     - 
+     - whole sign-off on R8: ir fails (VSS 3.05%)
+     - +11.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
      - n/a
-     - 
+     - 0 (sign-off routing and DRC)
      - 13,948
      - ``r9_signoff.rst``
    * - C1
@@ -151,9 +151,52 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 13,948
      - ``r9_signoff.rst``
+   * - R10
+     - 6d38a69
+     - placement
+     - +14.6
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 13,095
+     - ``r10_r11_final.rst``
+   * - R10
+     - 6d38a69
+     - final
+     - +7.6
+     - 0
+     - +8.1
+     - 8 edges, 8 tracks
+     - 136
+     - 13,871
+     - ``r10_r11_final.rst``
+   * - I1
+     - 6d38a69
+     - sign-off ir alone on R10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,871
+     - ``r10_r11_final.rst``
+   * - R11
+     - 6d38a69
+     - whole sign-off on R10
+     - see record
+     - 0
+     - see record
+     - n/a
+     - see record
+     - 13,871
+     - ``r10_r11_final.rst``
 
-Own measurements on the final layout of R8
-------------------------------------------
+Own measurements
+----------------
+
+P1, M1, E1 and S1 ran on the final layout of R8, and P2, M2, E2 and S2 on that
+of R10, the layout that the README quotes.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +225,24 @@ Own measurements on the final layout of R8
      - ``make scan-sim``, ``scan-sim-fault``
      - 17 of 17 chains shift with their lengths (1,026 or 1,027 on ``clk``,
        112 on ``reg_clk``) and polarity; the broken chain fails
+
+   * - P2
+     - ``make power`` on R10
+     - 2.870, 11.349 and 50.018 mW; idle 5.7% and partial 22.7% of full load;
+       100% of pins annotated; the bench passes on the netlist. 9 passed, 0
+       failed. ``power-faults`` 4 passed.
+   * - M2
+     - ``make metrics`` on R10
+     - Utilization 57.8% of the L core, SLVT 9.2%, 95.8% of flops behind
+       clock gates, ``clk`` insertion 340/253/204 ps and skew 34.0/23.5/22.1 ps
+       at SS/TT/FF, no clock pin over its slew limit. 21 passed, 0 failed.
+   * - E2
+     - ``make equiv``, ``equiv-fault`` on R10
+     - EQUIVALENT (exit 0); the planted fault is found (exit 1)
+   * - S2
+     - ``make scan-sim``, ``scan-sim-fault`` on R10
+     - 17 of 17 chains shift (112 flops on ``reg_clk``); the broken chain
+       fails
 
 In shift mode the clock gates' test enable is held at 1, and the timer then
 passes no rising edge through them. The metrics script measures the trees in
