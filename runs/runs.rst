@@ -183,12 +183,22 @@ standard-cell area in um2, fillers and taps left out.
      - ``r10_r11_final.rst``
    * - R11
      - 6d38a69
-     - whole sign-off on R10
-     - see record
+     - whole sign-off on R10: gatesim fails (testbench)
+     - +12.7 (sign-off)
      - 0
-     - see record
+     - +7.8 (sign-off)
      - n/a
-     - see record
+     - 0 (sign-off routing and DRC)
+     - 13,871
+     - ``r10_r11_final.rst``
+   * - R12
+     - next commit
+     - sign-off gatesim alone on R10: passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 13,871
      - ``r10_r11_final.rst``
 

@@ -6,16 +6,16 @@ pcc,bench_idle_end_ns,3133.9
 pcc,bench_idle_start_ns,465.9
 pcc,bench_partial_end_ns,5011.5
 pcc,bench_partial_start_ns,405.2
-pcc,cell_area_um2,13947.8
+pcc,cell_area_um2,13871.1
 pcc,core_area_um2,46048.3
 pcc,die_area_um2,46980.3
 pcc,excepted_endpoints,240
 pcc,exceptions,19
-pcc,hold_slack_ns,0.007692
+pcc,hold_slack_ns,0.007802
 pcc,max_delays_ns,15.6667
 pcc,period_ns,0.6667
-pcc,power_mw,109.693
-pcc,setup_slack_ns,0.011771
+pcc,power_mw,108.765
+pcc,setup_slack_ns,0.012669
 pcc,synth_cells,76626
 pcc,timed_endpoints,69278
-pcc,wire_length_um,665610
+pcc,wire_length_um,655452

@@ -490,12 +490,17 @@ module pcc_tb;
     else core_reset_reg_age = 0;
   end
 
+  // Judge reg_ack only once the register reset has acted
+  // From power-up the acknowledge register may hold any value until the synchronized reset clears it.
+  bit register_reset_acted = 1'b0;
+
   always @(negedge reg_clk) begin
+    if (reg_reset_age >= 2) register_reset_acted = 1'b1;
     if (reg_reset_age >= 2 && reg_ack !== 1'b0)
       fail($sformatf("reg_ack high at %0.3f ns while the register port is in reset", $realtime));
     if (reg_rst_n && reg_release_age >= 2 && $isunknown(reg_ack))
       fail($sformatf("reg_ack unknown at %0.3f ns", $realtime));
-    if (reg_ack === 1'b1) begin
+    if (register_reset_acted && reg_ack === 1'b1) begin
       if (previous_ack) fail($sformatf("reg_ack high for a second cycle at %0.3f ns", $realtime));
       else if (!transfer_open) fail($sformatf("reg_ack at %0.3f ns without a transfer", $realtime));
       if (transfer_write && core_reset_reg_age >= 6)
