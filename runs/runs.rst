@@ -192,7 +192,7 @@ standard-cell area in um2, fillers and taps left out.
      - 13,871
      - ``r10_r11_final.rst``
    * - R12
-     - next commit
+     - 93de2fc
      - sign-off gatesim alone on R10: passes
      - n/a
      - n/a
