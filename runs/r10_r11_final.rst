@@ -1,5 +1,5 @@
-R10, R11 and R12: the eight-row layout and its whole sign-off run
-=================================================================
+R10 to R13: the eight-row layout and its whole sign-off runs
+============================================================
 
 R10 ran the flow at commit 6d38a69, with eight cut rows in the stacks from the
 M5 straps to the M8 mesh. The synthesized netlist is that of R6 and R8.
@@ -93,3 +93,21 @@ sign-off's gatesim check alone on R10 with that testbench, passed:
 
 The DRC deck ran on a fifth of the die's windows, drawn by sign-off. Windows it
 did not draw were not checked.
+
+R13 is a whole ``signoff run`` on the same layout at commit 40e1bd0, with the
+mended testbench and without ``--record``, so that its figures were compared
+with those that R11 recorded:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 965 s
+   PASS  crossings    5 of 5 items passed, 1098 s
+   PASS  routing      6 of 6 items passed, 1844 s
+   PASS  gatesim      24 of 24 items passed, 2068 s
+   PASS  drc          3 of 3 items passed, 2594 s
+   PASS  mutants      2 of 2 items passed, 2690 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal R11's: setup slack +12.7 ps at SS, hold +7.8 ps, static drop
+2.82% on VSS, ``clk`` skew 34 ps, 108.8 mW at full load with the SRAM views.

@@ -141,6 +141,16 @@ standard-cell area in um2, fillers and taps left out.
      - 0 (sign-off routing and DRC)
      - 13,948
      - ``r9_signoff.rst``
+   * - R13
+     - 40e1bd0
+     - whole sign-off on R10: SIGNOFF PASS
+     - +12.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 13,871
+     - ``r10_r11_final.rst``
    * - C1
      - 419d7e7
      - CI on a clean checkout, empty HOME: flow to final, own checks
