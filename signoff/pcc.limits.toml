@@ -33,10 +33,10 @@ modes = ["func"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
 
-# Scan shift at 100 MHz on every clock
+# Scan shift and capture at 100 MHz on every clock
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
@@ -61,10 +61,10 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# Every port during scan shift
+# Every port during scan shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -78,3 +78,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 48
+
+# L outline at 57% utilization: bounding box 221.94 x 211.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 46981
