@@ -17,6 +17,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
@@ -47,9 +51,18 @@ names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "re
 reason = "no register has a field above bit 11, and the interface specification ignores writes to bits outside the fields"
 
 # Clock-domain crossings
+# In the scan modes scan_mode hands both raw resets to the registers through the synchronizers' bypass,
+# and the tester drives them as data on its own clock edges.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode at 1 selects the raw reset at each synchronizer's bypass mux; the tester changes the reset pins only between its clock pulses, and both ports are timed as data inputs of their clock in these modes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
 reason = "each reset enters a two-flop synchronizer of its own clock, and scan_mode at 0 holds the bypass on the synchronized reset"
 
 [[crossing]]
