@@ -4,13 +4,13 @@ BUILD_DIR ?= build/pcc
 METRICS_DIR ?= build/metrics
 METRICS_DEF ?= $(BUILD_DIR)/9_final.def
 METRICS_SPEF ?= $(BUILD_DIR)/9_final.spef
-METRICS_SDCS ?= constraints/func.sdc constraints/shift.sdc
+METRICS_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 TYPICAL_LIBS ?= $(call corner_libs,TT)
 export TYPICAL_LIBS METRICS_SPEF METRICS_SDCS
 
 # One session per corner and mode, two at a time with two threads each
 # Corners are never mixed in one session, since the timer then mixes their clock latencies.
-METRICS_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)-$(mode)))
+METRICS_SESSIONS := layout $(foreach corner,SS TT FF,$(foreach mode,func shift capture,$(corner)-$(mode)))
 METRICS_LOGS := $(foreach session,$(METRICS_SESSIONS),$(METRICS_DIR)/$(session).log)
 METRICS_RUN = METRICS_THREADS=2 openroad -no_splash -exit scripts/metrics.tcl
 
@@ -43,7 +43,7 @@ $(METRICS_DIR)/%.log:
 	@echo "Measuring the clock trees at $(firstword $(subst -, ,$*)) in $(lastword $(subst -, ,$*)) mode"
 	@METRICS_CHECKS=clock METRICS_CORNER=$(firstword $(subst -, ,$*)) METRICS_MODE=$(lastword $(subst -, ,$*)) \
 	  METRICS_DEF=$(METRICS_DEF) $(METRICS_RUN) > $@ 2>&1 || true
-	@grep -E '^(PASS|FAIL|  )' $@ || echo "$*: no verdicts, see $@"
+	@grep -E '^(PASS|FAIL|slack|  )' $@ || echo "$*: no verdicts, see $@"
 
 # Plant faults in copies of the inputs, each of which the metrics must fail
 # The slew limit of 5 ps lies far below any clock edge of the kit, so the clock-slew check must trip on it.

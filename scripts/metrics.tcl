@@ -225,11 +225,17 @@ if {"layout" in $checks} {
         return $roots($key)
     }
     set flops 0
+    set spare_flops 0
     set gated 0
     set ungated {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[is_sram $cell] || [string match ICG* [get_property $cell ref_name]]} continue
+        # Spare flops have their clock tied off until an ECO uses them
+        if {[string match spare_* [get_full_name $cell]]} {
+            incr spare_flops
+            continue
+        }
         incr flops
         set net [get_nets -of_objects $pin]
         lassign [expr {[llength $net] ? [clock_root $net] : {0 unconnected}}] behind_gate root
@@ -244,7 +250,7 @@ if {"layout" in $checks} {
     foreach {key root} [array get roots] {
         if {[lindex $root 0]} { dict set gates [lindex $root 1] 1 }
     }
-    set details [list [format "%d of %d flops behind %d clock gates, SRAMs left out" $gated $flops [dict size $gates]]]
+    set details [list [format "%d of %d flops behind %d clock gates, SRAMs and %d spare flops left out" $gated $flops [dict size $gates] $spare_flops]]
     foreach {root count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $ungated] 0 9] {
         lappend details "$count ungated flops clocked from $root"
     }
@@ -262,6 +268,23 @@ if {"clock" in $checks} {
     read_sdc $mode_sdc
     set_propagated_clock [all_clocks]
     progress "read $mode_sdc"
+
+    # Report the worst setup and hold of the mode at this corner, under its own case analysis
+    # These are figures for the run record and judge nothing: sign-off times every mode and corner. In
+    # capture mode the raw resets reach the registers through the synchronizers' bypass, so the worst hold
+    # from each reset port is given apart, to show whether the flow must repair hold for that mode.
+    puts [format "slack %s: setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {$mode eq "capture"} {
+        foreach port {rst_n reg_rst_n} {
+            set path [lindex [find_timing_paths -path_delay min -from [get_ports $port]] 0]
+            if {$path eq ""} {
+                puts "  no timed hold path from $port"
+            } else {
+                puts [format "  worst hold from %s %.1f ps, to %s" $port [get_property $path slack] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
 
     # Collect the rising-edge arrivals at the register and SRAM clock pins
     # Arrivals are late ones, with the SDC's derates. A pin that the rising edge does not reach is counted
