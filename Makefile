@@ -80,7 +80,7 @@ $(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.
 $(BUILD_DIR)/3_resize.odb: $(BUILD_DIR)/2_global_place.odb flow/resize.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/3_resize.log flow/resize.tcl
 
-$(BUILD_DIR)/4_repair_timing.odb: $(BUILD_DIR)/3_resize.odb flow/repair_timing.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/4_repair_timing.odb: $(BUILD_DIR)/3_resize.odb flow/repair_timing.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/4_repair_timing.log flow/repair_timing.tcl
 
 place: $(BUILD_DIR)/4_repair_timing.odb

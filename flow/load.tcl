@@ -95,7 +95,8 @@ proc report_stage {name} {
 }
 
 # Count cells, their area, their threshold flavours and the utilization of the L-shaped core
-# Fillers are left out. Utilization counts cells, taps and macros, as the floorplan was sized.
+# Fillers are left out. Utilization counts cells, taps and macros, as the floorplan was sized. The spare
+# cells are counted in, and their own count and area follow, so that each figure is known without them.
 proc cell_summary {} {
     global core_margin
     set block [ord::get_db_block]
@@ -103,12 +104,18 @@ proc cell_summary {} {
     set cells 0
     set area 0.0
     set used 0.0
+    set spares 0
+    set spare_area 0.0
     set flavours {R 0 L 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         set used [expr {$used + $cell_area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+        }
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
         set area [expr {$area + $cell_area}]
@@ -137,5 +144,7 @@ proc cell_summary {} {
     dict for {flavour count} $flavours {
         append text [format ", %s %.1f%%" [dict get {R RVT L LVT SL SLVT} $flavour] [expr {100.0 * $count / $cells}]]
     }
+    append text [format "\nspares %d cells, %.1f um2; without them cells %d, area %.1f um2, utilization %.1f%%" \
+        $spares $spare_area [expr {$cells - $spares}] [expr {$area - $spare_area}] [expr {100.0 * ($used - $spare_area) / $core}]]
     return $text
 }

@@ -8,6 +8,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Add the spare cells, now that the chains are stitched
+source flow/spares.tcl
+
 # Legalize
 detailed_placement
 check_placement

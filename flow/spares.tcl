@@ -1,0 +1,177 @@
+# Lovell-PCC spare cells for metal-only changes
+#
+# Sourced by the timing repair stage after repair and before legalization, once the scan chains are
+# stitched, so that no spare joins a chain. Each group holds the kit's common cells and one tie cell that
+# holds every input low. Outputs are left open, except the inverter that completes the 2:1 mux: the kit
+# has no mux cell, so the mux is an AO22x1 whose B1 input takes the inverted select, as the design's own
+# test mux is built. An ECO joins the select to the inverter's A and to A1, data 1 to A2 and data 0 to B2.
+#
+# Names: spare_gNN_<unit>_<cell>, with the tie net spare_gNN_<unit>_tie. An ECO script finds the spares by
+# query, for example [get_cells spare_*_nand2_*] in the timer or the prefix spare_ in the database.
+#
+# Groups are spread in proportion to the logic most likely to change. Each unit below gets a share of
+# spare_unit_groups by the count of its named registers, at least spare_unit_minimum, and places them at
+# the centres of its registers, found by k-means. spare_field_groups more are spread over the rest of the
+# core by the same means over all other cells.
+
+set spare_flavour R
+set spare_cells {
+    inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx2
+    nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+    aoi22_0 AOI22x1 aoi21_0 AOI21x1 mux_ao22 AO22x1 mux_inv INVx1
+    sdff_0 SDFHx1 icg_0 ICGx1
+}
+# Unit, pattern of its register names
+set spare_units {
+    coder     {^u_coder\.(?!u_packer\.)}
+    packer    {^u_coder\.u_packer\.}
+    seeder    {^u_engine\.seeder\.}
+    scheduler {^u_engine\.scheduler\.}
+    regfile   {^u_regfile\.}
+}
+set spare_unit_groups 48
+set spare_unit_minimum 4
+set spare_field_groups 16
+set spare_kmeans_rounds 12
+
+# Centres of a list of points {x y} by k-means, seeded with points evenly spaced in the list
+proc spare_centres {points k rounds} {
+    set n [llength $points]
+    set centres {}
+    for {set i 0} {$i < $k} {incr i} {
+        lappend centres [lindex $points [expr {int(($i + 0.5) * $n / $k)}]]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set sums [lrepeat $k {0.0 0.0 0}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $index
+                }
+                incr index
+            }
+            lassign [lindex $sums $best] sx sy count
+            lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+        }
+        set moved {}
+        foreach sum $sums centre $centres {
+            lassign $sum sx sy count
+            if {$count == 0} {
+                lappend moved $centre
+            } else {
+                lappend moved [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+            }
+        }
+        set centres $moved
+    }
+    return $centres
+}
+
+# Collect the locations of each unit's registers, and of every other placed standard cell
+set block [ord::get_db_block]
+set unit_points [dict create]
+foreach {unit pattern} $spare_units { dict set unit_points $unit {} }
+set field_points {}
+set cell_index 0
+foreach entry [lsort -index 0 [lmap inst [$block getInsts] { list [$inst getName] $inst }]] {
+    lassign $entry name inst
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set location [$inst getLocation]
+    set matched 0
+    if {[$master isSequential]} {
+        foreach {unit pattern} $spare_units {
+            if {[regexp $pattern $name]} {
+                dict lappend unit_points $unit $location
+                set matched 1
+                break
+            }
+        }
+    }
+    # Every fourth other cell is enough to find the field's centres
+    if {!$matched && [incr cell_index] % 4 == 0} { lappend field_points $location }
+}
+
+# Share the unit groups by register count, each unit at least the minimum
+set total 0
+dict for {unit points} $unit_points {
+    if {[llength $points] == 0} { error "spares: no register matches unit $unit" }
+    incr total [llength $points]
+}
+set free [expr {$spare_unit_groups - $spare_unit_minimum * [dict size $unit_points]}]
+set shares [dict create]
+set given 0
+dict for {unit points} $unit_points {
+    set share [expr {$spare_unit_minimum + int(floor($free * [llength $points] / double($total)))}]
+    dict set shares $unit $share
+    incr given $share
+}
+# Groups left by rounding go to the largest unit
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict map {u p} $unit_points {llength $p}]] 0]
+dict incr shares $largest [expr {$spare_unit_groups - $given}]
+
+# Build one group at a location
+proc spare_group {block group unit location} {
+    global spare_cells spare_flavour
+    set db [ord::get_db]
+    set prefix [format "spare_g%02d_%s" $group $unit]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$spare_flavour] ${prefix}_tie]
+    [$tie findITerm L] connect $tie_net
+    set cells [list $tie]
+    foreach {role cell} $spare_cells {
+        set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavour]
+        if {$master eq "NULL"} { error "spares: no master $cell" }
+        set inst [odb::dbInst_create $block $master ${prefix}_$role]
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { $iterm connect $tie_net }
+        }
+    }
+    # Complete the mux: the inverter drives B1 of the AO22
+    set select_net [odb::dbNet_create $block ${prefix}_mux_select_n]
+    set mux [$block findInst ${prefix}_mux_ao22]
+    set inverter [$block findInst ${prefix}_mux_inv]
+    [$mux findITerm B1] disconnect
+    [$mux findITerm B1] connect $select_net
+    [$inverter findITerm Y] connect $select_net
+    lassign $location x y
+    foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    # Repair leaves the combinational spares and the tie alone. The flop and the clock gate stay free,
+    # since the tree builder stops on a dont_touch register.
+    foreach inst $cells {
+        if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    $tie_net setDoNotTouch 1
+    $select_net setDoNotTouch 1
+    return [llength $cells]
+}
+set group 0
+set created 0
+dict for {unit share} $shares {
+    foreach centre [spare_centres [dict get $unit_points $unit] $share $spare_kmeans_rounds] {
+        incr created [spare_group $block $group $unit $centre]
+        incr group
+    }
+}
+foreach centre [spare_centres $field_points $spare_field_groups $spare_kmeans_rounds] {
+    incr created [spare_group $block $group field $centre]
+    incr group
+}
+global_connect
+puts [format "spares: %d groups, %d cells (%s)" $group $created \
+    [join [lmap {unit share} [concat $shares [list field $spare_field_groups]] {format "%s %d" $unit $share}] ", "]]
