@@ -149,15 +149,22 @@ check-floorplan-faults: $(BUILD_DIR)/4_repair_timing.odb
 check-route: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl
 	$(LAYOUT) -log $(BUILD_DIR)/check_route.log scripts/check_route.tcl
 
-# The same check with a constraint that matches nothing, which must fail it
+# The same check on planted faults, each of which must fail it: a constraint that matches nothing, and a
+# pin shape moved across the outline
 ROUTE_FAULTS_DIR := $(BUILD_DIR)/route_faults
-check-route-faults: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl
+check-route-faults: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl scripts/plant_pin.tcl
 	mkdir -p $(ROUTE_FAULTS_DIR)
 	{ cat $(SDC_FUNC); echo 'set_false_path -from [get_ports pix_missing]'; } > $(ROUTE_FAULTS_DIR)/unmatched.sdc
 	SDC=$(ROUTE_FAULTS_DIR)/unmatched.sdc $(LAYOUT) -log $(ROUTE_FAULTS_DIR)/check_route.log scripts/check_route.tcl \
 	  > $(ROUTE_FAULTS_DIR)/check_route.out 2>&1 || true
 	grep "check_route: FAIL sdc" $(ROUTE_FAULTS_DIR)/check_route.out
 	@echo "check-route-faults: the planted constraint failed the check"
+	mkdir -p $(ROUTE_FAULTS_DIR)/pin
+	PLANT_DIR=$(ROUTE_FAULTS_DIR)/pin $(LAYOUT) -log $(ROUTE_FAULTS_DIR)/pin/plant.log scripts/plant_pin.tcl
+	BUILD_DIR=$(ROUTE_FAULTS_DIR)/pin $(LAYOUT) -log $(ROUTE_FAULTS_DIR)/pin/check_route.log scripts/check_route.tcl \
+	  > $(ROUTE_FAULTS_DIR)/pin/check_route.out 2>&1 || true
+	grep "check_route: FAIL pins" $(ROUTE_FAULTS_DIR)/pin/check_route.out
+	@echo "check-route-faults: the planted pin shape failed the check"
 
 # Run a script of your own in the layout tool, with the flow's settings, on the current databases
 layout-script:

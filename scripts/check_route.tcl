@@ -95,6 +95,58 @@ foreach net [[ord::get_db_block] getNets] {
 }
 judge unrouted [expr {$unrouted == 0}] "$unrouted connected nets without wires"
 
+# Check every pin shape lies inside the L-shaped outline, and every signal pin's shape touches its edge
+# The outline is the bounding box less the notch at its north-east corner, whose corner is the polygon's
+# one point inside the box. A shape may touch the notch's edges but not reach into the notch.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set points [[$block getDieAreaPolygon] getPoints]
+if {[llength [lindex $points 0]] == 2} {
+    set corners $points
+} else {
+    set corners {}
+    for {set i 0} {$i < [$points size]} {incr i} { lappend corners [list [[$points get $i] getX] [[$points get $i] getY]] }
+}
+set x0 [$die xMin]
+set y0 [$die yMin]
+set x1 [$die xMax]
+set y1 [$die yMax]
+set notch_x $x1
+set notch_y $y1
+foreach corner $corners {
+    lassign $corner x y
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set notch_x $x
+        set notch_y $y
+    }
+}
+set pin_shapes 0
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            incr pin_shapes
+            set bx0 [$box xMin]
+            set by0 [$box yMin]
+            set bx1 [$box xMax]
+            set by1 [$box yMax]
+            set inside [expr {$bx0 >= $x0 && $by0 >= $y0 && $bx1 <= $x1 && $by1 <= $y1 && !($bx1 > $notch_x && $by1 > $notch_y)}]
+            # Supply pins are the M9 straps over the core, which need not reach the edge
+            set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+            set touches [expr {$supply || $bx0 == $x0 || $by0 == $y0 || ($bx1 == $x1 && $by1 <= $notch_y) || ($by1 == $y1 && $bx1 <= $notch_x) \
+                || ($bx1 == $notch_x && $by0 >= $notch_y) || ($by1 == $notch_y && $bx0 >= $notch_x)}]
+            if {!$inside || !$touches} {
+                lappend misplaced [format "%s %s (%.3f %.3f) - (%.3f %.3f)%s%s" [$bterm getName] [[$box getTechLayer] getName] \
+                    [expr {$bx0 / $dbu}] [expr {$by0 / $dbu}] [expr {$bx1 / $dbu}] [expr {$by1 / $dbu}] \
+                    [expr {$inside ? "" : ", outside the L"}] [expr {$touches ? "" : ", off the edge"}]]
+            }
+        }
+    }
+}
+judge pins [expr {$pin_shapes > 0 && [llength $misplaced] == 0}] \
+    "[llength $misplaced] of $pin_shapes pin shapes outside the L, or of a signal off its edge[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {; }]" : ""}]"
+
 # Count the router's violations
 set violations 0
 set report [open $build/9_final_drc.rpt r]
