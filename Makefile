@@ -115,17 +115,6 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb scripts/gds_merge.py
 	  MERGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/gds_merge.py 2>&1 | tee $(BUILD_DIR)/9_final_gds.log
 
-# Hand-off views: abstract, a timing view for each corner, netlist, parasitics, constraints and GDS
-VIEWS_DIR := $(BUILD_DIR)/views
-views: $(VIEWS_DIR)/pcc_SS.lib $(VIEWS_DIR)/pcc_FF.lib $(BUILD_DIR)/9_final.gds
-	cp $(BUILD_DIR)/9_final.v $(BUILD_DIR)/9_final.spef $(BUILD_DIR)/9_final.gds $(VIEWS_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
-
-$(VIEWS_DIR)/pcc_%.lib: $(BUILD_DIR)/9_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(LAYOUT) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
-	if [ $* = SS ]; then python3 scripts/lef_outline.py $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def; fi
-
 # Picture of the placed layout
 picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_repair_timing.odb scripts/picture.tcl
