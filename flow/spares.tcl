@@ -1,19 +1,8 @@
-# Lovell-PCC spare cells for metal-only changes
-#
-# Sourced by the timing repair stage after repair and before legalization, once the scan chains are
-# stitched, so that no spare joins a chain. Each group holds the kit's common cells and one tie cell that
-# holds every input low. Outputs are left open, except the inverter that completes the 2:1 mux: the kit
-# has no mux cell, so the mux is an AO22x1 whose B1 input takes the inverted select, as the design's own
-# test mux is built. An ECO joins the select to the inverter's A and to A1, data 1 to A2 and data 0 to B2.
-#
-# Names: spare_gNN_<unit>_<cell>, with the tie net spare_gNN_<unit>_tie. An ECO script finds the spares by
-# query, for example [get_cells spare_*_nand2_*] in the timer or the prefix spare_ in the database.
-#
-# Groups are spread in proportion to the logic most likely to change. Each unit below gets a share of
-# spare_unit_groups by the count of its named registers, at least spare_unit_minimum, and places them at
-# the centres of its registers, found by k-means. spare_field_groups more are spread over the rest of the
-# core by the same means over all other cells.
+# Lovell-PCC spare cells
 
+# Cells of each group
+# Every input is tied low by the group's tie cell, and outputs are left open. The kit has no mux cell, so
+# the 2:1 mux is an AO22x1 whose B1 takes the inverted select, as the design's own test mux is built.
 set spare_flavour R
 set spare_cells {
     inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx2
@@ -21,7 +10,9 @@ set spare_cells {
     aoi22_0 AOI22x1 aoi21_0 AOI21x1 mux_ao22 AO22x1 mux_inv INVx1
     sdff_0 SDFHx1 icg_0 ICGx1
 }
-# Unit, pattern of its register names
+# Units most likely to change, by the pattern of their register names
+# Each gets a share of spare_unit_groups by its register count, at least spare_unit_minimum, and the rest of
+# the core gets spare_field_groups. Groups stand at the centres found by k-means over the registers.
 set spare_units {
     coder     {^u_coder\.(?!u_packer\.)}
     packer    {^u_coder\.u_packer\.}
@@ -118,11 +109,14 @@ set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict map {u 
 dict incr shares $largest [expr {$spare_unit_groups - $given}]
 
 # Build one group at a location
+# Cells are named spare_gNN_UNIT_ROLE, so that an ECO script finds them by query (get_cells spare_*_nand2_*).
 proc spare_group {block group unit location} {
     global spare_cells spare_flavour
     set db [ord::get_db]
     set prefix [format "spare_g%02d_%s" $group $unit]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    # The net's name differs from the tie cell's, since a parasitics reader takes NAME:NODE for a pin of
+    # an instance of that name
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$spare_flavour] ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     set cells [list $tie]
@@ -160,6 +154,8 @@ proc spare_group {block group unit location} {
     $select_net setDoNotTouch 1
     return [llength $cells]
 }
+
+# Place the groups of each unit, then those of the rest of the core
 set group 0
 set created 0
 dict for {unit share} $shares {
