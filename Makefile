@@ -173,11 +173,13 @@ signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 
 # Whole sign-off: every result from the checkout to GDS, the sign-off run and the project's own scripts
 # Each own script runs even after another has failed, and the target fails if any did.
-OWN_CHECKS := check-route check-route-faults scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault \
-  bench-lanes4 metrics metrics-fault power power-faults
+# The run is recorded: its figures renew runs/signoff.csv, which is committed with the run's record.
+OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-faults check-notch check-notch-fault \
+  scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault bench-lanes4 metrics metrics-fault \
+  power power-faults
 signoff: gds views picture
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
