@@ -154,6 +154,7 @@ register port is synchronous to ``reg_clk``. The two clocks are unrelated.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional operation. The
 scan outputs are driven low in the RTL and connected to the chains at layout.
+Scan test is described under its own heading below.
 
 Pixel stream
 ------------
@@ -507,6 +508,47 @@ below. A configuration transfer that was in progress either completes in the cor
 sent, or is not loaded. When the register reset ends, the register file sends
 its reset values to the core. A write that had been requested but not
 acknowledged must be requested again.
+
+Scan test
+---------
+
+The macro has 17 scan chains, 16 on ``clk`` and one on ``reg_clk``. The tester
+runs every pattern at 100 MHz on both clocks, in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - What the tester does
+   * - Shift
+     - 1
+     - 1
+     - Pulses ``clk`` and ``reg_clk`` to load each chain from ``scan_in`` and
+       unload it at ``scan_out``. Every clock gate is open.
+   * - Capture
+     - 1
+     - 0
+     - Pulses ``clk`` and ``reg_clk`` in separate tester cycles, never both in
+       one, so that each flop captures its functional D input once. The clock
+       gates follow their functional enables.
+
+Hold ``scan_mode`` at 1 through the whole pattern, shift and capture alike.
+While it is 1 the synchronizers are bypassed, and each reset pin acts on its
+domain's registers directly, as a synchronous input of that clock. In shift
+every scan flop takes its ``SI`` input, so the reset pins do not disturb the
+chains. In capture, a reset pin at 0 clears its domain's registers on the next
+pulse of its clock, as in functional operation, and a reset pin at 1 leaves
+them to the functional logic. Change a reset pin only between clock pulses.
+
+Every input, the resets included, may change from the clock edge at the pin and
+must be stable 4.0 ns before the next edge. Every output changes after the
+clock edge and is stable 4.0 ns before the next edge.
+
+The flops of the two synchronizers are not scan flops and sit on no chain. In
+both modes they still sample the reset pins, but their outputs reach no
+register while ``scan_mode`` is 1.
 
 Shared resources
 ----------------
