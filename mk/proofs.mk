@@ -1,0 +1,21 @@
+# Sequential proofs of scheduler mutants
+
+PROOF_DIR ?= build/proofs
+PROOF_LANES ?= 8
+PROOF_TIMEOUT ?= 600
+PROOF_ENV = PROOF_DIR=$(PROOF_DIR) PROOF_LANES=$(PROOF_LANES) PROOF_TIMEOUT=$(PROOF_TIMEOUT)
+
+.PHONY: proof-mutant105 proof-mutant105-fault
+
+# Mutant 105 must not change any output of the scheduler
+# The mutant's flip-flop holds the complement of what its readers see, so it takes the original's start
+# value inverted.
+proof-mutant105:
+	mkdir -p $(PROOF_DIR)
+	$(PROOF_ENV) tests/formal/prove_mutant.sh mutant105 equivalent \
+	  --complement scheduler.candidate_clear_stored=scheduler.candidate_clear 2>&1 | tee $(PROOF_DIR)/mutant105.log
+
+# The same job on a fault that must give a counterexample
+proof-mutant105-fault:
+	mkdir -p $(PROOF_DIR)
+	$(PROOF_ENV) tests/formal/prove_mutant.sh mutant105_fault different 2>&1 | tee $(PROOF_DIR)/mutant105_fault.log
