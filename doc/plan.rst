@@ -354,7 +354,9 @@ Clocks and resets
 
 The core runs on ``clk`` and the register file on ``reg_clk``. The two clocks
 are unrelated. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0.
-In the ``shift`` mode both are held at 1 and both clocks run at 10 ns.
+In the ``shift`` mode both are held at 1, and in the ``capture`` mode
+``scan_mode`` is held at 1 and ``scan_en`` at 0. Both clocks run at 10 ns in the
+two test modes, and every port has a budget of 4.0 ns there.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +456,20 @@ in *Lovell-PCC interface*, section Resets.
 
 In ``func`` the wire from each reset pin to its first synchronizer stage is
 bounded by one period of that clock (666.7 ps and 5 ns, clock latency ignored),
-and hold is not checked on it. In ``shift`` the raw reset reaches the registers
-through the bypass and is timed as a data input of its clock.
+and hold is not checked on it. In ``shift`` and ``capture`` the raw reset reaches
+the registers through the bypass and is timed as a data input of its clock,
+setup and hold alike. Only in ``capture`` does it reach their D inputs, since
+``scan_en`` at 1 selects ``SI`` in ``shift``. The tester's side of both modes is
+given in *Lovell-PCC interface*, section Scan test.
+
+The flow repairs hold against ``func`` with ``scan_en`` left free, which covers
+every register-to-register path of ``capture`` too. The paths that only
+``capture`` opens run from the reset pins through the bypass and the reset's
+buffer tree, and their hold is measured in the metrics sessions of each corner
+rather than repaired. On the layout of flow run R14 the worst of them had
++52 ps at FF (``reg_rst_n`` into the DROPPED count's synchronizer, which the
+register reset clears) and +97 ps (``rst_n`` into the scheduler), so no repair
+was needed.
 
 Clock-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -724,6 +738,48 @@ default cuts stand closer than the rules allow. The SRAM supply pins on M4
 connect to the M5 straps above them. The technology view gives M8 and M9 no
 resistance, which stops IR analysis, so the flow sets the extraction rules'
 values for them.
+
+Spare cells
+^^^^^^^^^^^
+
+Metal-only changes after release take their gates from a set of spare cells,
+placed once timing is repaired at placement, after the scan chains are stitched
+(``flow/spares.tcl``). A group holds 14 cells and a tie cell
+(``TIELOx1_ASAP7_75t_R``) that holds every input low. All are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in each group
+     - Count
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI22x1``, ``AOI21x1``
+     - 1 each
+   * - 2:1 mux, ``AO22x1`` and ``INVx1``
+     - 1
+   * - Scan flop ``SDFHx1``, clock gate ``ICGx1``
+     - 1 each
+   * - ``TIELOx1``
+     - 1
+
+The kit has no mux cell, so the mux is built as the design's own test mux is:
+the inverter drives ``B1`` of the ``AO22x1``, and an ECO joins the select to the
+inverter's ``A`` and to ``A1``, data 1 to ``A2`` and data 0 to ``B2``. Outputs
+are left open. The flop and the clock gate have their clock pins tied low, sit
+on no scan chain and are not set ``dont_touch``, since the tree builder stops on
+a ``dont_touch`` register. The other spares, the tie cells and their nets are
+``dont_touch``, so repair leaves them alone. Every spare is named
+``spare_gNN_UNIT_ROLE`` (for example ``spare_g40_scheduler_nand2_0``), so an ECO
+script finds them with ``get_cells spare_*_nand2_*``.
+
+There are 64 groups, 960 cells in all, about 1% of the instances. 48 groups
+are shared among the units most likely to change, at least four each and the
+rest by their count of named registers: the coder 30, the packer, the seeder
+and the scheduler 4 or 5 each, and the register file 4. Each unit's groups
+stand at the centres of its registers, found by k-means, and 16 more groups are
+spread over the rest of the core in the same way. They add 110 um2, 0.3 points
+of utilization.
 
 Routing and placement
 ^^^^^^^^^^^^^^^^^^^^^
