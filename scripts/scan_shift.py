@@ -128,13 +128,19 @@ def check_structure(chains, instances, drivers):
         if inverters and not odd:
             notes.append(f"{inverters} inverters in pairs")
         print(f"  chain {index:2d} {chain['clock']:7s} {len(traced['flops']):5d} flops  " + "; ".join(notes))
-    for name in sorted(scan_flops - set(traced_flops)):
+    # Spare flops stay off the chains until an ECO uses one
+    off_chain = scan_flops - set(traced_flops)
+    spares = {name for name in off_chain if name.startswith("spare_")}
+    if spares:
+        print(f"  {len(spares)} spare flops (spare_*) are on no chain, as placed")
+    for name in sorted(off_chain - spares):
         print(f"  scan flop {name} is on no chain")
         faults += 1
     for name in sorted(name for name, count in Counter(traced_flops).items() if count > 1):
         print(f"  scan flop {name} is on more than one chain")
         faults += 1
-    print(f"Traced {len(set(traced_flops))} of {len(scan_flops)} scan flops, {faults} structural faults", flush=True)
+    print(f"Traced {len(set(traced_flops))} of {len(scan_flops) - len(spares)} scan flops, {faults} structural faults",
+          flush=True)
     return faults
 
 
