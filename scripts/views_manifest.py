@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Hand-off manifest"""
+
+import hashlib
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift", "capture")
+CORNERS = ("SS", "FF")
+
+# File, content, what wrote it
+FILES = [
+    ("pcc.gds", "merged stream, standard cells drawn, the four SRAM macros as empty cells",
+     "scripts/gds_merge.py (make gds), copied"),
+    ("pcc.lef", "abstract: L outline on OVERLAP, obstructions cut to the L, pins at the edges, VDD and VSS on M9",
+     "flow/views.tcl, scripts/lef_outline.py"),
+    ("asap7_tech_overlap.lef", "the kit's technology LEF with its OVERLAP layer in force, read in place of the kit's",
+     "scripts/lef_outline.py"),
+    ("pcc_pins.txt", "signal pin table taken from the abstract", "scripts/views_lef_check.tcl"),
+    *[(f"pcc_{corner}.lib", f"timing view of the functional mode at {corner}", "flow/views.tcl") for corner in CORNERS],
+    ("pcc_sram_arcs.txt", "timing-view arcs that rest on the typical-only SRAM models", "scripts/handoff_sdc.tcl"),
+    ("pcc.v", "netlist without fillers and taps, with the spare cells", "flow/views.tcl"),
+    *[(f"pcc_{corner}.spef", f"wires at {corner}, the same file for both corners", "scripts/views_spef.py")
+      for corner in CORNERS],
+    *[(f"pcc_{mode}_{corner}.sdc", f"stand-alone constraints of the {mode} mode at {corner}", "scripts/handoff_sdc.tcl")
+      for mode in MODES for corner in CORNERS],
+]
+
+
+def main(views_dir):
+    folder = Path(views_dir)
+    missing = [name for name, _, _ in FILES if not (folder / name).is_file()]
+    if missing:
+        sys.exit(f"views_manifest: missing {' '.join(missing)}")
+    lines = ["# Lovell-PCC hand-off views, written by scripts/views_manifest.py",
+             "# file, bytes, sha256, content, written by"]
+    for name, content, writer in FILES:
+        digest = hashlib.sha256()
+        with open(folder / name, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{name}\t{(folder / name).stat().st_size}\t{digest.hexdigest()}\t{content}\t{writer}")
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print(f"views_manifest: {len(FILES)} files listed in {folder / 'MANIFEST.txt'}")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:])
