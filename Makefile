@@ -58,7 +58,7 @@ export BUILD_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 
 .PHONY: signoff views layout-script check-route check-route-faults signoff-function signoff-early ci-function ci-layout ci
-.PHONY: all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
+.PHONY: pin-table all synth floorplan place clock-tree route final gds picture check-floorplan check-floorplan-faults versions clean
 all: gds
 
 # Synthesis
@@ -114,6 +114,10 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb scripts/gds_merge.py
 	MERGE_DEF=$(BUILD_DIR)/9_final.def MERGE_GDS=$@ MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  MERGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/gds_merge.py 2>&1 | tee $(BUILD_DIR)/9_final_gds.log
+
+# Pin table of the integration notes, from the final DEF
+pin-table: $(BUILD_DIR)/9_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $(BUILD_DIR)/9_final.def doc/integration_pins.rst
 
 # Picture of the placed layout
 picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/layout.png
@@ -176,7 +180,7 @@ signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 # The run is recorded: its figures renew runs/signoff.csv, which is committed with the run's record.
 OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-faults check-notch check-notch-fault \
   scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault bench-lanes4 metrics metrics-fault \
-  power power-faults
+  power power-faults views-faults proof-mutant105 proof-mutant105-fault pin-table
 signoff: gds views picture
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
