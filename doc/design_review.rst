@@ -156,3 +156,50 @@ Second review
        as part of the cut block.
      - A new output ``syn_first`` marks each block's first word.
      - ``reset_core``, ``reset_both``.
+
+Closure review
+--------------
+
+These findings were raised on the routed block before hand-off, against what a
+parent and a tester need from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - high
+     - In scan capture the tester holds ``scan_mode`` at 1 and ``scan_en`` at
+       0. ``func`` holds ``scan_mode`` at 0 and ``shift`` holds ``scan_en`` at
+       1, so the paths from the raw resets through the synchronizer bypass to
+       the D inputs were timed in neither mode. Hold at FF was the concern,
+       with ``rst_n`` at a minimum input delay of 0.
+     - A ``capture`` mode with both clocks at 10 ns, the scan port budgets and
+       the two test inputs held by case analysis. The tester's side and each
+       reset's effect are in the interface specification, section Scan test.
+       The flow's hold repair covers every register path of the mode, and the
+       reset paths are measured at every corner.
+     - Sign-off's slack, constrained and crossings checks in ``capture``
+       (R17, R19); the metrics sessions' worst hold from each reset port.
+   * - CR-2
+     - medium
+     - The block had no spare cells, so a change after release would need new
+       base layers.
+     - 64 groups of spare cells, 960 cells, spread over the units most likely
+       to change and the rest of the core, as described in the plan, section
+       Spare cells.
+     - Flow runs R14 and R16; sign-off's structure, equivalence, parasitics and
+       gatesim checks on R16's layout (R17, R19); the scan shift check, which
+       counts the spare flops apart.
+   * - CR-3
+     - low
+     - The router's own check marks the 68 notch pins, which could have meant
+       a pin reaching into the parent's area.
+     - None needed: the stream was measured against the notch, and the
+       routed-layout check now fails a pin shape that crosses the outline.
+     - ``check-notch`` and ``check-route`` with their planted faults (R19).
