@@ -1,57 +1,345 @@
 Integration notes
 =================
 
-Lovell-PCC is delivered as one flat ASAP7 macro, ``pcc``. The ports and their
-behaviour are specified in the interface page. This page lists what the chip
-integrator needs beyond that.
+Lovell-PCC is delivered as one flat ASAP7 macro, ``pcc``, with ten SRAMs inside.
+You place it with its notch around your entropy coder, join it to your supply
+mesh on M9 and time it from the views listed below. The ports and their
+behaviour are specified in *Lovell-PCC interface*. Every figure on this page
+comes from the layout of the recorded run R19, unless the row names another
+run, and the runs are listed in ``runs/runs.rst``.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The die is an L. Its bounding box is given in the README's table of results,
-and the north-east corner is cut away, one third of the width and half of the
-height, to leave room for the entropy coder. The outline is a polygon in the
-DEF and the LEF abstract.
+The die is an L: the bounding box with its north-east corner cut away, a third
+of the width and half of the height. Place the macro in R0 or in a mirrored
+orientation that keeps the notch facing your entropy coder.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West
-     - ``pix_*``
-   * - Notch edges (west-facing and south-facing)
-     - ``syn_*``, gathered near the notch's inner corner
-   * - South
-     - ``reg_*``, ``clk``, ``rst_n`` (near the middle), ``scan_*``
+   * - Figure
+     - Value
+   * - Bounding box (the abstract's ``SIZE``)
+     - 221.94 x 211.68 um
+   * - Notch
+     - from (147.96, 105.84) to (221.94, 211.68), 73.98 x 105.84 um
+   * - Die area
+     - 39,150 um2 (46,980 um2 of bounding box)
+   * - Core (rows)
+     - 1.08 um inside every edge, the notch edges included
+   * - Metal used
+     - M1 to M7 for signals, M8 and M9 for the supply mesh
 
-Signal pins lie on M4 to M7. Signals use M1 to M7 inside the macro. The supply
-mesh is on M8 and M9, and the supply pins ``VDD`` and ``VSS`` are the M9 straps.
-The macro uses every layer up to M9, so the parent routes around it.
+The notch is free on every layer. No shape of the macro lies outside the L, and
+the nearest shape other than a pin lies 0.067 um from the notch edges (on M3),
+against spacings of 0.018 to 0.057 um in the technology view (``make
+check-notch``). The macro keeps no cell within 1.08 um of any edge. Give your
+cells a halo of 1.08 um along the notch edges as well, so that your rows and
+taps do not meet the macro's edge rows. Your wires may run up to the notch
+edges at the spacing of their layer, and join the syntax pins there.
 
-Clocks and timing
------------------
+Pins
+----
 
-``clk`` runs at 1.5 GHz and ``reg_clk`` at 200 MHz, unrelated. Port budgets are
-counted from the mean clock arrival at the port registers, as the constraints
-state: 270 ps on the pixel stream, 300 ps on the syntax stream and 2.5 ns on the
-register port. Scan shift runs at 100 MHz on both clocks with ``scan_en`` and
-``scan_mode`` at 1. In functional operation both must be held at 0.
+Pins on the vertical edges (the west edge and the notch's west-facing edge)
+lie on M4 and M6, and pins on the horizontal edges (the south edge and the
+notch's south-facing edge) on M5 and M7. Each pin is a rectangle that ends on
+the edge. The table gives each group of pins, the span
+along its edge (from the south or the west end) and the order of the bits. The
+pin placer ordered the bits by the wires inside, so the order of a bus along an
+edge is mixed where the table says so. Take each pin's exact place from the
+abstract.
 
-The SRAM timing views are single-corner abstracts of the kit, so every figure
-that depends on an SRAM arc is an estimate. The constraints add a 10% derate on
-those arcs.
+.. include:: integration_pins.rst
 
-Resets
+Supply
 ------
 
-Both resets may be driven asynchronously. Each is synchronized inside the
-macro, so assert each for at least four cycles of its clock, as the interface
-page states. After ``rst_n`` the engine is ready only once the color cache has
-been swept (256 cycles) and the register file has sent the configuration.
+``VDD`` and ``VSS`` are the macro's M9 straps, 1.6 um wide and 21.6 um apart:
+``VDD`` at x = 14.58 + 21.6 k um and ``VSS`` at x = 11.88 + 21.6 k um, for k = 0
+to 9. The straps west of the notch run from y = 1.07 to 210.61 um, and the
+three east of x = 147.96 um end at y = 104.84 um. Drop your own M9 mesh onto
+them, or join them from a layer above.
+
+The static drop inside the macro, fed at every point of these straps, is
+2.53% on ``VDD`` and 2.82% on ``VSS`` (sign-off, R19), against 3% a rail. The
+drops of the two levels add, so your grid may drop at most 0.18% of the supply
+(1.3 mV of 0.7 V) from your sources to the macro's straps, at a macro load of
+110 mW. The SRAM currents in that figure are those the specification sets,
+3 mW for each large and 1.5 mW for each small SRAM.
+
+Clocks
+------
+
+``clk`` runs at 1.5 GHz and ``reg_clk`` at 200 MHz, and the two are unrelated.
+Each has its own tree inside the macro, from its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Latest
+     - Skew at the registers
+   * - ``clk``
+     - SS
+     - 360.8 ps
+     - 386.6 ps
+     - 43.3 ps
+   * - ``clk``
+     - FF
+     - 212.7 ps
+     - 229.4 ps
+     - 26.7 ps
+   * - ``reg_clk``
+     - SS
+     - 189.8 ps
+     - 191.4 ps
+     - 3.7 ps
+   * - ``reg_clk``
+     - FF
+     - 109.3 ps
+     - 111.8 ps
+     - 4.6 ps
+
+The port budgets below count from the mean insertion delay, so balance your
+tree to arrive at the macro's ``clk`` pin that much earlier than at your own
+registers. The registers behind the ports lie within 15 ps of the mean at
+SS and 12.5 ps at FF, which is the skew left for you to absorb.
+
+Port budgets
+------------
+
+A budget is the delay that you may spend outside the macro, counted from the
+mean clock arrival at the macro's registers. Inputs may change from 0 ps after
+that arrival, so hold is met inside the macro for any path of yours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``pix_*``
+     - ``func``
+     - ``clk``
+     - 270 ps
+     - 270 ps
+   * - ``syn_*``
+     - ``func``
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - ``reg_*``
+     - ``func``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - every port
+     - ``shift``, ``capture``
+     - its clock, 10 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - ``func``
+     - none
+     - asynchronous, one period of its clock to the synchronizer
+     -
+
+Every input is driven in the constraints by a ``BUFx4_ASAP7_75t_R``, and every
+output drives 10 fF.
+
+Resets and configuration
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Length or latency
+   * - ``rst_n`` low
+     - at least 4 ``clk`` cycles
+   * - ``reg_rst_n`` low
+     - at least 4 ``reg_clk`` cycles
+   * - ``pix_ready`` and ``syn_valid`` low after ``rst_n`` falls
+     - within 2 ``clk`` cycles
+   * - ``pix_ready`` high after ``rst_n`` rises
+     - at least 256 ``clk`` cycles, until the color cache is emptied and the
+       configuration is loaded
+   * - ``reg_ack`` low after ``reg_rst_n`` falls
+     - within 2 ``reg_clk`` cycles
+   * - Register read, request to ``reg_ack``
+     - 2 ``reg_clk`` cycles
+   * - Register write, request to ``reg_ack``
+     - about 10 ``reg_clk`` cycles, longer while the core is in reset or loading
+
+At power-up, assert both resets together with both clocks running, then
+program the registers. A write is acknowledged only once the core has loaded
+the new configuration, and the first block after that uses it.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 17: ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk``, 16 on ``reg_clk``
+   * - Lengths
+     - 1,026 or 1,027 flops on ``clk``, 112 on ``reg_clk``
+   * - Test clocks
+     - ``clk`` and ``reg_clk``, 100 MHz in both modes
+   * - Shift
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - Capture
+     - ``scan_mode`` 1, ``scan_en`` 0, one clock pulsed per tester cycle
+   * - Functional operation
+     - ``scan_mode`` 0, ``scan_en`` 0
+
+The data inverts at each flop along a chain, since every ``SI`` takes the
+previous flop's ``QN``. The chain order is written to ``scan_chains.txt`` in
+the build folder. The synchronizer flops and the spare flops are on no chain.
+What the tester does in each mode is given in *Lovell-PCC interface*, section
+Scan test.
+
+Spare cells
+-----------
+
+64 groups of spare cells, 960 cells, stand in the core for metal-only
+changes. Each group holds two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI22x1``, an ``AOI21x1``, a 2:1 mux (``AO22x1`` with an
+``INVx1`` on its ``B1``), an ``SDFHx1``, an ``ICGx1`` and the ``TIELOx1`` that
+holds all their inputs low. Find them with ``get_cells spare_*``. The groups
+lie at the centres of the coder (30), packer (4), seeder (5), scheduler (5) and
+register file (4) and over the rest of the core (16), as the plan describes in
+its section Spare cells.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/pcc/views``, reads each back once with the tool that takes it, and
+``make views-faults`` shows each read-back fail on a planted fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Read back by
+     - Leaves out
+   * - GDS
+     - ``pcc.gds``
+     - the final stage's DEF merged with the cells' layouts
+     - KLayout: top cell, bounding box, the L on the outline layer, nothing in
+       the notch
+     - the SRAMs' drawings, which the kit does not ship (empty cells)
+   * - Abstract
+     - ``pcc.lef`` with ``asap7_tech_overlap.lef``
+     - the layout tool's abstract, cut to the L
+     - OpenROAD: size, every pin at the L's edge, no obstruction in the notch
+     - antenna values
+   * - Timing views
+     - ``pcc_SS.lib``, ``pcc_FF.lib``
+     - the layout tool's timing model, one session a corner, ``func`` only
+     - OpenSTA: every port has the checks or arcs of its clock
+     - power data, the ``-to`` exceptions, the port drivers
+   * - Netlist
+     - ``pcc.v``
+     - the final database, without fillers and taps
+     - OpenSTA: links, 960 spare cells, ports as in the layout
+     - supply pins
+   * - Parasitics
+     - ``pcc_SS.spef``, ``pcc_FF.spef``
+     - the final stage's extraction
+     - OpenSTA: every loaded net annotated
+     - a second rule set: the kit has one, so the two files are equal
+   * - Constraints
+     - ``pcc_MODE_CORNER.sdc`` for ``func``, ``shift`` and ``capture`` at SS
+       and FF
+     - a timer session with the project's constraints on the final layout
+     - OpenSTA: the same worst setup and hold slack, and every port's slack,
+       as the project's constraints (within 0.001 ps)
+     - nothing for that layout and corner, but the port delays hold only
+       there
+
+The rectilinear outline is given the LEF's way, as a polygon on a layer of
+type ``OVERLAP`` at the end of the obstructions. The kit's technology view has
+its ``OVERLAP`` layer commented out, so read ``asap7_tech_overlap.lef``, a copy
+of it with that layer restored, in its place. With the kit's own technology
+view the abstract loads with one warning and only the outline is lost. The
+obstructions cover the L on every layer that the macro uses, Pad included, so
+you cannot place bumps over the macro.
+
+The stand-alone constraints give each port delay as a plain figure against the
+clock port. The figure adds the budget to the late or early clock arrival of a
+reference register at the mean, which differs by corner, so each corner has
+its own file. The clocks are propagated. ``pcc_sram_arcs.txt`` lists the port
+arcs that rest on the typical-only SRAM models, and there are none. The
+minimum-period arcs of both clocks rest on registers.
 
 Power
 -----
 
-The macro has one supply. The idle, partial-load and full-load figures in the
-README come from the bench's ``idle``, ``partial`` and ``workload`` runs.
+The figures come from the bench's ``idle``, ``partial`` and ``workload`` runs on
+the final netlist, with the extracted parasitics, over 3,888 ``clk`` cycles
+(``make power`` in R19). The SRAM figures are estimates from the
+typical-only SRAM views, which charge every clock edge whether the SRAM is
+enabled or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Standard cells (mW)
+     - SRAM views, estimate (mW)
+     - Total (mW)
+   * - ``idle``
+     - TT
+     - 2.890
+     - 41.637
+     - 44.527
+   * - ``partial``
+     - TT
+     - 12.376
+     - 41.676
+     - 54.052
+   * - ``workload`` (full load)
+     - TT
+     - 51.877
+     - 41.971
+     - 93.848
+   * - ``workload``
+     - SS
+     - 43.744
+     - 41.970 (typical view)
+     - 85.714
+   * - ``workload``
+     - FF
+     - 67.467
+     - 41.974 (typical view)
+     - 109.441
+
+Idle power is 5.6% and partial-load power 23.9% of full load, on the standard
+cells, against targets of 15% and 50%.
+
+At full load and TT the ``clk`` tree draws 21.46 mW: 7.91 mW in 1,450
+buffers, 3.01 mW in 419 clock gates and 10.54 mW at the clock pins of 16,429
+flops. The 10 SRAM clock pins draw another 40.3 mW in the SRAM views. The
+``reg_clk`` tree draws 0.05 mW. The trees are found by walking each clock from
+its pin through buffers, inverters and gates, and the walk matches the timer's
+clock group.
+
+The idle floor of 2.89 mW of standard cells has three causes: 691 flops on the
+free-running clock, mostly the SRAM read registers (1.26 mW), the tree up to
+the clock gates with the gates themselves (1.40 mW), and leakage (0.23 mW).
+Everything behind the gates, the spare cells included, draws nothing. The SRAM
+views add 41.6 mW at idle, 40.3 mW of it at their clock pins.

@@ -211,6 +211,87 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 13,871
      - ``r10_r11_final.rst``
+   * - R14
+     - dbbae82
+     - flow with capture mode and spare cells: placement
+     - +14.6
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 13,205
+     - ``r14_r19_closure.rst``
+   * - R14
+     - dbbae82
+     - final
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - R15
+     - dbbae82
+     - whole sign-off on R14: spare tie nets named as their cells, 8 checks
+       fail
+     - +16.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - R16
+     - 5ae62dd
+     - flow from placement with the tie nets renamed: final
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - R17
+     - a691a88
+     - sign-off ``--release`` on R16: all pass but record
+     - +16.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - R18
+     - a691a88
+     - sign-off drc alone on R16, seeds 11 to 14: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off DRC)
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - C2
+     - 3bae0c1
+     - CI on a clean checkout, empty HOME: passes in 10 min 37 s
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r14_r19_closure.rst``
+   * - R19
+     - 3bae0c1
+     - ``make signoff`` on a clean clone, recorded: SIGNOFF PASS
+     - +16.6 (sign-off), +12.0 (flow)
+     - 0
+     - +7.9 (sign-off), +7.8 (flow)
+     - 13 edges
+     - 0 (sign-off routing and DRC); 136 (router)
+     - 14,130
+     - ``r14_r19_closure.rst``
 
 Own measurements
 ----------------
@@ -262,6 +343,36 @@ of R10, the layout that the README quotes.
    * - S2
      - ``make scan-sim``, ``scan-sim-fault`` on R10
      - 17 of 17 chains shift (112 flops on ``reg_clk``); the broken chain
+       fails
+
+P3, M3, E3 and S3 are the project's own checks of R19, on its layout, in the
+same ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target
+     - Result
+   * - P3
+     - ``make power`` on R19
+     - 2.890, 12.376 and 51.877 mW of standard cells at TT, idle 5.6% and
+       partial 23.9% of full load; full load 43.744 mW at SS and 67.467 mW at
+       FF; SRAM views 41.6 to 42.0 mW (estimates); ``clk`` tree 21.46 mW at
+       full load. 31 passed, 0 failed. ``power-faults`` 7 refused.
+   * - M3
+     - ``make metrics`` on R19
+     - Utilization 58.4% of the L core (58.1% without spares), SLVT 10.9%,
+       95.8% of flops behind clock gates, ``clk`` insertion 360.8/266.3/212.7
+       ps and skew 43.3/31.8/26.7 ps at SS/TT/FF, capture hold from the reset
+       ports at least +52.4 ps. 30 passed, 0 failed.
+   * - E3
+     - ``make equiv``, ``equiv-fault`` on R19
+     - EQUIVALENT (exit 0) with the spare cells; the planted fault is found
+       (exit 1)
+   * - S3
+     - ``make scan-sim``, ``scan-sim-fault`` on R19
+     - 17 of 17 chains shift, 64 spare flops off the chains; the broken chain
        fails
 
 In shift mode the clock gates' test enable is held at 1, and the timer then

@@ -6,16 +6,16 @@ pcc,bench_idle_end_ns,3133.9
 pcc,bench_idle_start_ns,465.9
 pcc,bench_partial_end_ns,5011.5
 pcc,bench_partial_start_ns,405.2
-pcc,cell_area_um2,13871.1
+pcc,cell_area_um2,14130
 pcc,core_area_um2,46048.3
 pcc,die_area_um2,46980.3
-pcc,excepted_endpoints,240
-pcc,exceptions,19
-pcc,hold_slack_ns,0.007802
+pcc,excepted_endpoints,340
+pcc,exceptions,26
+pcc,hold_slack_ns,0.007895
 pcc,max_delays_ns,15.6667
 pcc,period_ns,0.6667
-pcc,power_mw,108.765
-pcc,setup_slack_ns,0.012669
+pcc,power_mw,110.478
+pcc,setup_slack_ns,0.016638
 pcc,synth_cells,76626
-pcc,timed_endpoints,69278
-pcc,wire_length_um,655452
+pcc,timed_endpoints,103933
+pcc,wire_length_um,663894
