@@ -220,7 +220,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - n/a
      - 13,205
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R14
      - dbbae82
      - final
@@ -230,7 +230,7 @@ standard-cell area in um2, fillers and taps left out.
      - 13 edges
      - 136
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R15
      - dbbae82
      - whole sign-off on R14: spare tie nets named as their cells, 8 checks
@@ -241,7 +241,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 0 (sign-off routing and DRC)
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R16
      - 5ae62dd
      - flow from placement with the tie nets renamed: final
@@ -251,7 +251,7 @@ standard-cell area in um2, fillers and taps left out.
      - 13 edges
      - 136
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R17
      - a691a88
      - sign-off ``--release`` on R16: all pass but record
@@ -261,7 +261,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 0 (sign-off routing and DRC)
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R18
      - a691a88
      - sign-off drc alone on R16, seeds 11 to 14: all pass
@@ -271,7 +271,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 0 (sign-off DRC)
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - C2
      - 3bae0c1
      - CI on a clean checkout, empty HOME: passes in 10 min 37 s
@@ -281,7 +281,7 @@ standard-cell area in um2, fillers and taps left out.
      - 13 edges
      - 136
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
    * - R19
      - 3bae0c1
      - ``make signoff`` on a clean clone, recorded: SIGNOFF PASS
@@ -291,7 +291,27 @@ standard-cell area in um2, fillers and taps left out.
      - 13 edges
      - 0 (sign-off routing and DRC); 136 (router)
      - 14,130
-     - ``r14_r19_closure.rst``
+     - ``r14_r20_closure.rst``
+   * - R20
+     - 3bae0c1
+     - sign-off ``--release`` on R19's layout with its record: SIGNOFF PASS
+     - +16.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 14,130
+     - ``r14_r20_closure.rst``
+   * - C3
+     - bb74e45
+     - CI on a clean checkout, empty HOME: passes in 10 min 28 s
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r14_r20_closure.rst``
 
 Own measurements
 ----------------

@@ -1,5 +1,5 @@
-R14 to R19: capture mode, spare cells and the recorded sign-off run
-===================================================================
+R14 to R20: capture mode, spare cells, the recorded run and the release bars
+============================================================================
 
 The renewed limits add the outline as a goal (``die_area_um2`` at most 46,981)
 and the scan budgets of ``shift`` to a mode named ``capture``. The RTL is
@@ -237,3 +237,21 @@ Power in R19, at TT over 3,888 cycles (SRAM views are typical-only estimates):
 
 Not run in R19: the DRC windows beyond the 102 of the default draw, which R18
 covers in part, and the release bars, which R20 ran on the same layout.
+
+R20: the release bars on R19's layout
+-------------------------------------
+
+R20 ran ``signoff run signoff/pcc.toml --release`` in R19's clone, on its
+layout and with the ``runs/signoff.csv`` that R19 wrote (committed in bb74e45):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 102 of the die's 506 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3006 s
+           note: survivor 105 (control): rtl/pcc_scheduler.sv:214: u_engine.scheduler.candidate_clear inverted
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing that the ordinary run had passed. R17 had
+failed only on the record, which R19 then renewed.
