@@ -88,7 +88,7 @@ $(POWER_DIR)/%/bench.log: $(POWER_DIR)/sources.f $(POWER_BENCH_FILES)
 # period short. The length that it reached is kept in window.txt and checked against the activity file.
 $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/bench.log
 	@start=$$(sed -n 's/^FIGURE $(power_marker_$*) //p' $<); \
-	period=$$(sed -n 's/.* clk period \([0-9.]*\) ns.*/\1/p' $< | head -n 1); \
+	period=$$(sed -n 's/.* clk period \([0-9.]*\) ns.*/\1/p;T;q' $<); \
 	if [ -z "$$start" ] || [ -z "$$period" ]; then echo "power: $* bench printed no $(power_marker_$*) or clk period"; exit 1; fi; \
 	from=$$(awk -v t=$$start 'BEGIN { printf "%d", t * 1000 + 0.5 }'); \
 	period_ps=$$(awk -v p=$$period 'BEGIN { printf "%d", p * 1000 + 0.5 }'); \
@@ -159,7 +159,8 @@ power-faults: power
 	  esac; \
 	  if $(MAKE) --no-print-directory -f tools/power.mk POWER_DIR=$$copy $${settings:+"$$settings"} power > $$copy/power.log 2>&1; then \
 	    echo "FAIL power-faults $$fault: the measurement passed, see $$copy/power.log"; failed=$$((failed + 1)); \
-	  elif reason=$$(cat $$copy/power.log $$copy/*/analysis.log 2>/dev/null | grep -m 1 -E "^(Error|FAIL).*$$expected"); then \
+	  elif reason=$$(grep -h -s -m 1 -E "^(Error|FAIL).*$$expected" $$copy/power.log $$copy/*/analysis.log | sed -n 1p); \
+	    [ -n "$$reason" ]; then \
 	    echo "PASS power-faults $$fault: refused, $$reason"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL power-faults $$fault: refused without '$$expected', see $$copy/power.log"; failed=$$((failed + 1)); \
