@@ -286,6 +286,17 @@ if {"clock" in $checks} {
         }
     }
 
+    # Report the worst paths through each net of a metal revision
+    # The revision's nets carry the eco_ prefix. Like the figures above, these judge nothing.
+    foreach net [lsort [get_full_name [get_nets -quiet eco_*]]] {
+        set figures {}
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -through [get_nets $net]] 0]
+            lappend figures [expr {$path eq "" ? "untimed" : [format "%.1f ps" [get_property $path slack]]}]
+        }
+        puts [format "  eco %s: setup %s, hold %s" $net {*}$figures]
+    }
+
     # Collect the rising-edge arrivals at the register and SRAM clock pins
     # Arrivals are late ones, with the SDC's derates. A pin that the rising edge does not reach is counted
     # apart.
