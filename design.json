@@ -93,7 +93,7 @@
    "+test=tiles",
    "+test=seed",
    "+test=cache",
-   "+test=framing"
+   "+test=dropped"
   ]
  },
  "spec": "doc/interface.rst",

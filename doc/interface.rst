@@ -430,15 +430,35 @@ outside a register's fields read 0, and writes to them are ignored.
      - ``DROPPED``
      - RO
      - 0
-     - bits 7:0, framing errors seen, modulo 256
+     - bits 7:0, framing errors seen, held at 255 until ``rst_n``
+   * - 0x08
+     - ``REVISION``
+     - RO
+     - 0x0000_0001
+     - bits 7:0, metal revision of the macro, 1 in release 1.1 (release
+       1.0 reads 0 here); writes are acknowledged and change nothing
 
 ``STATUS.idle`` is 1 when no block is held anywhere in the engine and every
 syntax word has left. ``config_busy`` is 1 while a configuration transfer is
 waiting or in progress. ``core_in_reset`` is 1 while the core is in reset. The
-status bits and ``DROPPED`` (which ``rst_n`` clears) are synchronized into ``reg_clk`` and lag the core by
-up to three ``reg_clk`` cycles. ``DROPPED`` counts in Gray code inside the
-core, so a read returns a count that was true within that lag. A read during the
-first three ``reg_clk`` cycles after the core leaves reset may return any value.
+status bits and ``DROPPED`` are synchronized into ``reg_clk`` and lag the core
+by up to three ``reg_clk`` cycles. ``DROPPED`` counts in Gray code inside the
+core, so a read returns a count that was true within that lag.
+
+Either reset disturbs these reads for three ``reg_clk`` edges.
+
+* ``rst_n`` clears the count in the core as it falls, and several Gray bits
+  change at once. A read that starts at one of the first three ``reg_clk``
+  edges after ``rst_n`` falls may return any value. A read that starts at a
+  later edge returns 0 until the next framing error.
+* ``reg_rst_n`` clears the synchronizers in the ``reg_clk`` domain, while the
+  core keeps its count and its state. Count the ``reg_clk`` edges from the
+  first one at which ``reg_rst_n`` is high. The port takes no transfer at the
+  first two. A read that starts at the third returns 0 in ``DROPPED``, and
+  ``STATUS`` reads 0 in ``idle`` and 1 in ``core_in_reset``, whatever the core
+  holds. A read that starts at the fourth edge or later returns the values of
+  the core. When ``reg_rst_n`` rises close to an edge, its synchronizer may
+  take it one edge later, and the window moves with it.
 
 Configuration in the core
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -170,13 +170,14 @@ module pcc_ingress
   assign first_beat_taken = start_block;
 
   // Count framing errors in Gray code for the register clock
+  // The count holds at 255: the Gray code stops at 8'h80, still one bit a step from 254.
   assign dropped_count_next = dropped_count + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       dropped_count <= 8'd0;
       dropped_gray <= 8'd0;
-    end else if (cut_block || discard_run) begin
+    end else if ((cut_block || discard_run) && dropped_count != 8'hff) begin
       dropped_count <= dropped_count_next;
       dropped_gray <= dropped_count_next ^ (dropped_count_next >> 1);
     end

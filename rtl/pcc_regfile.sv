@@ -40,8 +40,12 @@ module pcc_regfile
   localparam logic [5:0] ADDRESS_MAX_PASSES       = 6'h05;
   localparam logic [5:0] ADDRESS_STATUS           = 6'h06;
   localparam logic [5:0] ADDRESS_DROPPED          = 6'h07;
+  localparam logic [5:0] ADDRESS_REVISION         = 6'h08;
 
   localparam logic [31:0] IDENTITY = {24'h504343, 8'(LANES)};
+
+  // Metal revision of the layout: 0 at release 1.0, 1 at release 1.1
+  localparam logic [7:0] METAL_REVISION = 8'd1;
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -305,6 +309,7 @@ module pcc_regfile
       ADDRESS_MAX_PASSES: read_value = {29'd0, max_passes};
       ADDRESS_STATUS: read_value = {29'd0, ~core_running, config_busy, idle_synced};
       ADDRESS_DROPPED: read_value = {24'd0, dropped_count};
+      ADDRESS_REVISION: read_value = {24'd0, METAL_REVISION};
       default: read_value = 32'd0;
     endcase
   end

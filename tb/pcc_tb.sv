@@ -31,6 +31,9 @@ module pcc_tb;
   localparam bit [5:0] MAX_PASSES = 6'h05;
   localparam bit [5:0] STATUS = 6'h06;
   localparam bit [5:0] DROPPED = 6'h07;
+  localparam bit [5:0] REVISION = 6'h08;
+  localparam int DROPPED_LIMIT = 255;
+  localparam int SYNC_WINDOW_EDGES = 3;
 
   // Ports
   logic         clk = 1'b0;
@@ -182,6 +185,7 @@ module pcc_tb;
       ESCAPE_THRESHOLD: return {20'd0, escape_value};
       ESCAPE_SHIFT: return {28'd0, shift_value};
       MAX_PASSES: return {29'd0, passes_value};
+      REVISION: return 32'h0000_0001;
       default: return 32'd0;
     endcase
   endfunction
@@ -626,12 +630,18 @@ module pcc_tb;
     if (value !== 32'h1) fail($sformatf("STATUS reads %08x when idle, expected 00000001", value));
   endtask
 
+  // The count holds at its limit until rst_n
+  function automatic bit [31:0] dropped_register();
+    return 32'((dropped_expected > DROPPED_LIMIT) ? DROPPED_LIMIT : dropped_expected);
+  endfunction
+
   task automatic check_dropped();
     bit [31:0] value;
     repeat (4) reg_sync();
     read_register(DROPPED, value);
-    if (value !== 32'(dropped_expected % 256))
-      fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped_expected % 256));
+    if (value !== dropped_register())
+      fail($sformatf("DROPPED reads %0d with %0d framing errors sent, expected %0d", value, dropped_expected,
+                     dropped_register()));
   endtask
 
   task automatic configure(bit [3:0] control, int seed_threshold, int escape_threshold, int shift, int passes);
@@ -1106,7 +1116,8 @@ module pcc_tb;
   endtask
 
   task automatic run_config();
-    int cleared_before;
+    bit [31:0] revision_patterns [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
+    int        cleared_before;
     $display("config: writes and cache clears in mid-traffic");
     configure(4'hF, 'h040, 'h120, 2, 4);
     syn_ready_percent = 95;
@@ -1174,10 +1185,23 @@ module pcc_tb;
     check_register(6'h2A);
     configure(4'hF, 'h040, 'h120, 2, 4);
 
-    // Register contents
+    // Writes to REVISION are acknowledged and change nothing
+    $display("config: writes to REVISION");
+    foreach (revision_patterns[i]) begin
+      write_register(REVISION, revision_patterns[i]);
+      check_register(REVISION);
+      foreach (mirror_read_addresses[j]) check_register(mirror_read_addresses[j]);
+      check_dropped();
+    end
+    check_idle_status();
+    tile_position = 0;
+    push_tile_blocks(4, 2, 0, 0);
+    wait_drained(20000);
+
+    // Register contents, every unused address included
+    $display("config: register contents");
     foreach (mirror_read_addresses[i]) check_register(mirror_read_addresses[i]);
-    for (int a = 8; a < 64; a += 9) check_register(6'(a));
-    check_register(6'h3F);
+    for (int address = REVISION; address < 64; address++) check_register(6'(address));
     check_idle_status();
     $display("config: %0d writes, %0d blocks with cache_clear, %0d possible histories at most",
              writes_done, sb.cleared_blocks, sb.most_hypotheses);
@@ -1373,7 +1397,7 @@ module pcc_tb;
     repeat (6) reg_sync();
     read_register(DROPPED, value);
     $display("framing: %0d blocks coded, DROPPED reads %0d, expected %0d", sb.blocks_checked, value, dropped_expected);
-    if (value !== 32'(dropped_expected % 256)) fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped_expected % 256));
+    if (value !== dropped_register()) fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped_register()));
     if (dropped_expected < 5) fail("too few framing errors sent");
 
     // A core reset clears the count, which then goes on from zero
@@ -1390,6 +1414,111 @@ module pcc_tb;
     check_dropped();
     $display("framing: DROPPED reads %0d after the reset and one cut block", dropped_expected);
     if (dropped_expected != 1) fail("the cut block after the reset was not counted once");
+  endtask
+
+  // Rising reg_clk edges after a point in time, up to the edge at which a read acknowledged at acked_at started
+  function automatic int edges_to_read(realtime since, realtime acked_at);
+    realtime period;
+    period = 2.0 * REG_HALF_NS;
+    return int'($floor((acked_at - 2.0 * period - since) / period)) + 1;
+  endfunction
+
+  // Cut blocks one beat long until the count reaches the target, then close with a whole block
+  task automatic raise_dropped(int target);
+    int starts;
+    starts = target - dropped_expected + ((frame_state == IN_BLOCK) ? 0 : 1);
+    for (int i = 1; i < starts; i++) push_beat(junk_beat(), 1'b1, 0);
+    push_block(mixed_block(0, 1'b1, 1'b1), 0);
+    wait_drained(20000);
+    if (dropped_expected != target) fail($sformatf("%0d framing errors sent, meant %0d", dropped_expected, target));
+  endtask
+
+  task automatic run_dropped();
+    int        levels [4] = '{254, 255, 256, 300};
+    bit [5:0]  window_addresses [2] = '{DROPPED, STATUS};
+    bit [31:0] value;
+    bit        acked;
+    realtime   acked_at;
+    int        edge_count;
+    int        stale_reads;
+    run_framing();
+
+    $display("dropped: DROPPED on the way to 300 framing errors");
+    foreach (levels[i]) begin
+      raise_dropped(levels[i]);
+      repeat (4) reg_sync();
+      read_register(DROPPED, value);
+      $display("dropped: %0d framing errors, DROPPED reads %0d", dropped_expected, value);
+      if (value !== dropped_register())
+        fail($sformatf("DROPPED reads %0d after %0d framing errors, expected %0d", value, dropped_expected,
+                       dropped_register()));
+    end
+    write_register(DROPPED, 32'd0);
+    check_dropped();
+
+    // A register reset clears the synchronizers but not the count in the core
+    $display("dropped: reg_rst_n alone, reads in the edges after it rises");
+    foreach (window_addresses[i]) begin
+      for (int delay = 0; delay < 5; delay++) begin
+        realtime released;
+        bit      early;
+        string   name;
+        register_reset(4);
+        released = $realtime;
+        repeat (delay) reg_sync();
+        reg_transfer(1'b0, window_addresses[i], 32'd0, value, acked, acked_at);
+        if (!acked) begin
+          fail("read after a register reset not acknowledged");
+          continue;
+        end
+        edge_count = edges_to_read(released, acked_at);
+        early = edge_count <= SYNC_WINDOW_EDGES;
+        name = (window_addresses[i] == DROPPED) ? "DROPPED" : "STATUS";
+        $display("dropped: %s read started %0d edges after reg_rst_n rose returns %08x", name, edge_count, value);
+        if (window_addresses[i] == DROPPED && value !== (early ? 32'd0 : dropped_register()))
+          fail($sformatf("DROPPED reads %0d at edge %0d after reg_rst_n rose, expected %0d", value, edge_count,
+                         early ? 0 : dropped_register()));
+        if (window_addresses[i] == STATUS && (value[31:3] !== '0 || value[2] !== early || value[0] !== !early))
+          fail($sformatf("STATUS reads %08x at edge %0d after reg_rst_n rose", value, edge_count));
+        repeat (20) reg_sync();
+      end
+    end
+    check_dropped();
+    check_register(REVISION);
+    check_idle_status();
+
+    // A core reset clears the count at once, and the old count may still be read in the window
+    $display("dropped: rst_n alone, reads in the edges after it falls");
+    stale_reads = 0;
+    for (int delay = 0; delay < 5; delay++) begin
+      bit [31:0] held;
+      realtime   asked;
+      if (delay > 0) raise_dropped(170);
+      repeat (4) reg_sync();
+      held = dropped_register();
+      asked = $realtime;
+      reset_cycles = 4;
+      reset_countdown = 0;
+      repeat (delay) reg_sync();
+      reg_transfer(1'b0, DROPPED, 32'd0, value, acked, acked_at);
+      if (!acked || core_asserted_at <= asked) begin
+        fail("read after a core reset not acknowledged, or the reset did not follow the request");
+        continue;
+      end
+      edge_count = edges_to_read(core_asserted_at, acked_at);
+      $display("dropped: DROPPED held at %0d, read started %0d edges after rst_n fell returns %0d", held, edge_count,
+               value);
+      if (value == held && held != 0) stale_reads++;
+      if (value !== 32'd0 && (value !== held || edge_count > SYNC_WINDOW_EDGES))
+        fail($sformatf("DROPPED reads %0d at edge %0d after rst_n fell, held at %0d before", value, edge_count, held));
+      while (!rst_n) @(posedge clk);
+      check_dropped();
+    end
+    $display("dropped: %0d reads in the window returned the old count", stale_reads);
+
+    // Counting goes on from zero
+    raise_dropped(3);
+    check_dropped();
   endtask
 
   // Model against the reference blocks
@@ -1506,6 +1635,7 @@ module pcc_tb;
       "seed": run_seed();
       "cache": run_cache();
       "framing": run_framing();
+      "dropped": run_dropped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained(40000);
