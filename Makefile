@@ -199,8 +199,8 @@ ci-function: signoff-function
 	$(MAKE) fourstate fourstate-fault bench-lanes4
 
 ci:
-	$(MAKE) -j2 ci-function ci-layout
-	@echo "ci: function, layout, equivalence and early sign-off checks passed"
+	$(MAKE) -j3 ci-function ci-layout ci-eco
+	@echo "ci: function, layout, metal revision, equivalence and early sign-off checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

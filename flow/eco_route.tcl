@@ -7,6 +7,7 @@ source flow/load.tcl
 # Edit the netlist in a session whose changed nets the global router updates at its end
 global_route -start_incremental
 source flow/eco_netlist.tcl
+if {[info exists ::env(ECO_PLANT)]} { source $::env(ECO_PLANT) }
 write_db $build/eco_1_netlist.odb
 write_def $build/eco_1_netlist.def
 

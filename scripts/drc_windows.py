@@ -1,50 +1,117 @@
 # Windows drawn by sign-off DRC runs
 #
-# Run in Python with the klayout module, with DRC_RUNS set to the sign-off output folders, separated by spaces.
-# Each clip holds the die's outline and the wires that cross its window, so a window is located by the
-# centre of its cuts, which the clip cuts at the window's edges, rounded to GRID_UM. V1 serves where the
-# window holds cells, and the upper cuts over an SRAM.
+# Run in Python with the klayout module:
+#   drc_windows.py --die W H [--columns 23 --rows 22] [--targets BOXES] [--report FILE] RUN...
+# Sign-off cuts the die into a grid of windows and checks a draw of them, each as a clip with a halo. A clip
+# keeps long wires whole, but only the cuts inside it, so a window is located by the centre of the box of
+# its cuts: V1 where it holds cells, the upper cuts over an SRAM, or by its few shapes where it holds no
+# cut. Targets are boxes in um (name, layer,
+# x0, y0, x1, y1 a line), such as the changed shapes of a metal revision; each window they touch must be
+# among those drawn.
 
+import argparse
 import glob
 import os
 import sys
 
 import klayout.db as db
 
-GRID_UM = 2.0
 CUTS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0)]
 OUTLINE = (235, 0)
 
-runs = os.environ.get("DRC_RUNS", "").split()
-if not runs:
-    sys.exit("drc_windows: DRC_RUNS names no run")
-seen = {}
-for run in runs:
-    clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
-    if not clips:
-        sys.exit(f"drc_windows: no window clips in {run}/drc")
-    reports = glob.glob(os.path.join(run, "drc", "window*.lyrdb"))
-    places = set()
-    for clip in clips:
-        layout = db.Layout()
-        layout.read(clip)
-        cuts = db.Region()
-        for number in CUTS:
-            layer = layout.find_layer(*number)
-            if layer is not None:
-                cuts = db.Region(layout.top_cell().begin_shapes_rec(layer))
-            if not cuts.is_empty():
-                break
-        # A clip with no cut holds a few cells only, and all its shapes but the outline locate it
-        if cuts.is_empty():
-            for layer in layout.layer_indexes():
-                if (layout.get_info(layer).layer, layout.get_info(layer).datatype) != OUTLINE:
-                    cuts += db.Region(layout.top_cell().begin_shapes_rec(layer))
-        if cuts.is_empty():
-            sys.exit(f"drc_windows: {clip} holds no shape to locate it by")
-        centre = cuts.bbox().to_dtype(layout.dbu).center()
-        places.add((round(centre.x / GRID_UM), round(centre.y / GRID_UM)))
-    for place in places:
-        seen.setdefault(place, []).append(os.path.basename(run.rstrip("/")))
-    print(f"drc_windows: {run}: {len(clips)} clips, {len(reports)} reports, {len(places)} distinct windows")
-print(f"drc_windows: {len(seen)} distinct windows over {len(runs)} runs")
+
+def locate(clip, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(clip)
+    for number in CUTS:
+        layer = layout.find_layer(*number)
+        if layer is None:
+            continue
+        cuts = db.Region(layout.top_cell().begin_shapes_rec(layer))
+        if not cuts.is_empty():
+            centre = cuts.bbox().to_dtype(layout.dbu).center()
+            return int(centre.x // pitch_x), int(centre.y // pitch_y)
+
+    # A clip with no cut holds a few cells at an SRAM's edge: all its shapes but the outline locate it
+    shapes = db.Region()
+    for layer in layout.layer_indexes():
+        if (layout.get_info(layer).layer, layout.get_info(layer).datatype) != OUTLINE:
+            shapes += db.Region(layout.top_cell().begin_shapes_rec(layer))
+    if shapes.is_empty():
+        return None
+    box = shapes.bbox().to_dtype(layout.dbu)
+    if box.width() > pitch_x or box.height() > pitch_y:
+        return None
+    return int(box.center().x // pitch_x), int(box.center().y // pitch_y)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--columns", type=int, default=23)
+    parser.add_argument("--rows", type=int, default=22)
+    parser.add_argument("--targets")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+    pitch_x = args.die[0] / args.columns
+    pitch_y = args.die[1] / args.rows
+
+    # Windows of each run
+    drawn = {}
+    for run in args.runs:
+        clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not clips:
+            sys.exit(f"drc_windows: no window clips in {run}/drc")
+        reports = glob.glob(os.path.join(run, "drc", "window*.lyrdb"))
+        if len(reports) != len(clips):
+            sys.exit(f"drc_windows: {run} has {len(clips)} clips but {len(reports)} reports")
+        places = set()
+        for clip in clips:
+            place = locate(clip, pitch_x, pitch_y)
+            if place is None:
+                sys.exit(f"drc_windows: {clip} holds no cut to locate it by")
+            places.add(place)
+        if len(places) != len(clips):
+            sys.exit(f"drc_windows: {run}: {len(clips)} clips fall in {len(places)} windows")
+        drawn[run] = places
+        print(f"drc_windows: {run}: {len(clips)} windows")
+
+    # Union, and the windows never drawn
+    union = set().union(*drawn.values())
+    every = {(column, row) for column in range(args.columns) for row in range(args.rows)}
+    missing = sorted(every - union)
+    lines = [f"windows {args.columns} x {args.rows} of {pitch_x:.3f} x {pitch_y:.3f} um",
+             f"drawn {len(union)} of {len(every)} over {len(drawn)} runs, {len(missing)} never drawn"]
+    for run, places in drawn.items():
+        lines.append(f"run {os.path.basename(run.rstrip('/'))}: " + " ".join(f"{c},{r}" for c, r in sorted(places)))
+
+    # Windows that the targets touch
+    status = 0
+    if args.targets:
+        touched = set()
+        with open(args.targets) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) != 6:
+                    sys.exit(f"drc_windows: unread target line: {line.strip()}")
+                x0, y0, x1, y1 = map(float, words[2:])
+                for column in range(int(x0 // pitch_x), int(x1 // pitch_x) + 1):
+                    for row in range(int(y0 // pitch_y), int(y1 // pitch_y) + 1):
+                        touched.add((column, row))
+        unchecked = sorted(touched - union)
+        lines.append(f"targets touch {len(touched)} windows: " + " ".join(f"{c},{r}" for c, r in sorted(touched)))
+        lines.append(f"targets drawn {len(touched) - len(unchecked)} of {len(touched)}; not yet: "
+                     + (" ".join(f"{c},{r}" for c, r in unchecked) or "none"))
+        status = 1 if unchecked else 0
+    lines.append("never drawn: " + (" ".join(f"{c},{r}" for c, r in missing) or "none"))
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.report:
+        with open(args.report, "w") as stream:
+            stream.write(text)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

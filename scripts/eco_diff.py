@@ -98,6 +98,20 @@ def shapes(text):
     return items
 
 
+def shape_box(part):
+    """Box of a segment, via or patch, in database units; * repeats the coordinate before it"""
+    xs, ys = [], []
+    for point in re.findall(r"\(([^)]*)\)", part.split("RECT")[0]):
+        words = point.split()
+        if len(words) < 2 or re.fullmatch(r"-?\d+", words[0]) is None and words[0] != "*":
+            continue
+        x = xs[-1] if words[0] == "*" else int(words[0])
+        y = ys[-1] if words[1] == "*" else int(words[1])
+        xs.append(x)
+        ys.append(y)
+    return min(xs), min(ys), max(xs), max(ys)
+
+
 def pins(text):
     head = text.split("+")[0]
     return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
@@ -109,6 +123,7 @@ def main():
     parser.add_argument("changed")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--boxes", help="file for the box of each changed shape, in um")
     args = parser.parse_args()
 
     read_tech_vias(args.tech_lef)
@@ -128,6 +143,7 @@ def main():
     rerouted = []
     repinned = []
     layers = defaultdict(int)
+    boxes = []
     for name in sorted(set(base_nets) | set(changed_nets)):
         before = base_nets.get(name, "")
         after = changed_nets.get(name, "")
@@ -138,8 +154,9 @@ def main():
         difference = shapes(before) ^ shapes(after)
         if difference:
             rerouted.append(name)
-            for layer, _ in difference:
+            for layer, part in difference:
                 layers[layer] += 1
+                boxes.append((name, layer, shape_box(part)))
     special_changed = sorted(name for name in set(base_special) | set(changed_special)
                              if base_special.get(name) != changed_special.get(name))
 
@@ -159,6 +176,10 @@ def main():
             report.write(f"  {name}\n")
         report.write("shapes changed by layer: " +
                      ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items(), key=lambda item: (item[0][0], int(item[0][1:]) if item[0][1:].isdigit() else 0))) + "\n")
+    if args.boxes:
+        with open(args.boxes, "w") as stream:
+            for name, layer, (x0, y0, x1, y1) in boxes:
+                stream.write(f"{name} {layer} {x0 / 1000:.3f} {y0 / 1000:.3f} {x1 / 1000:.3f} {y1 / 1000:.3f}\n")
     print(open(args.report).read(), end="")
     return 0
 

@@ -24,6 +24,21 @@ gui::show {
         foreach pattern $patterns { select -type Inst -name $pattern -highlight $group }
     }
     gui::clear_selections
-    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+    # Mark the cells and nets of a metal revision, listed one a line in the files named
+    foreach {kind variable} {Inst PICTURE_MARK_CELLS Net PICTURE_MARK_NETS} {
+        if {![info exists ::env($variable)]} continue
+        set stream [open $::env($variable)]
+        foreach name [split [string trim [read $stream]] \n] {
+            if {$name ne ""} { select -type $kind -name $name -highlight 7 }
+        }
+        close $stream
+    }
+    gui::clear_selections
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    } else {
+        save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    }
 } false
 puts "Wrote $::env(PICTURE_PNG)"

@@ -87,3 +87,8 @@ reason = "status bits, the core's reset and the Gray-coded DROPPED count into re
 scheme = "qualified"
 from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
+
+# Views that a parent integrates, committed as make eco1-views-commit copied them
+[[rebuilt]]
+committed = "views/*"
+built = "build/eco1/views/release/*"
