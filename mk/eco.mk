@@ -54,6 +54,7 @@ ECO_HOLD = $(foreach file,odb def v spef gds,-o $(ECO_DIR)/9_final.$(file))
 ECO_OWN_CHECKS := base-check check-route check-route-faults check-notch check-notch-fault scan-sim scan-sim-fault \
   equiv equiv-fault fourstate fourstate-fault metrics metrics-fault power power-faults
 ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) SYNTH_DIR=build/pcc/synth METRICS_DIR=$(ECO_DIR)/metrics \
+  METRICS_DEF=$(ECO_DIR)/9_final.def METRICS_SPEF=$(ECO_DIR)/9_final.spef \
   POWER_DIR=$(ECO_DIR)/power SCAN_DIR=$(ECO_DIR)/scan $(ECO_HOLD)
 .PHONY: eco1-checks
 eco1-checks: eco1-gds

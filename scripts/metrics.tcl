@@ -288,7 +288,9 @@ if {"clock" in $checks} {
 
     # Report the worst paths through each net of a metal revision
     # The revision's nets carry the eco_ prefix. Like the figures above, these judge nothing.
-    foreach net [lsort [get_full_name [get_nets -quiet eco_*]]] {
+    set eco_nets {}
+    foreach net [get_nets -quiet eco_*] { lappend eco_nets [get_full_name $net] }
+    foreach net [lsort $eco_nets] {
         set figures {}
         foreach side {max min} {
             set path [lindex [find_timing_paths -path_delay $side -through [get_nets $net]] 0]
