@@ -12,11 +12,12 @@ BASE_DIGEST := release_1_0/final_def.sha256
 .SECONDEXPANSION:
 
 # Build the base unless it is already release 1.0, whatever the files' dates
+# The parent exports its own folders, so the sub-make gets each of them by name.
 base:
 	@if [ -f $(BASE_DIR)/9_final.odb ] && (cd $(BASE_DIR) && sha256sum --quiet -c $(CURDIR)/$(BASE_DIGEST) 2>/dev/null); then \
 	  echo "base: $(BASE_DIR) holds release 1.0"; \
 	else \
-	  $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) RTL_FILES="$(BASE_RTL)" final; \
+	  $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(BASE_RTL)" final; \
 	fi
 	@$(MAKE) --no-print-directory base-check
 
