@@ -135,7 +135,7 @@ proc build_gates {title gates point resolve} {
     foreach {gate role output pins} $gates {
         set inst [nearest_spare $role $point $group]
         if {$inst eq ""} { error "eco: no free spare $role" }
-        regexp {^spare_(g\d+)_(\w+?)_} [$inst getName] -> group unit
+        regexp {^spare_(g\d+)_([a-z]+)_} [$inst getName] -> group unit
         $inst setDoNotTouch 0
         foreach {pin source} $pins {
             move_pin $inst $pin [{*}$resolve $source]
@@ -212,7 +212,7 @@ foreach line $spare_report { puts $report $line }
 puts $report "\nfree spares left by group"
 set groups {}
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_(g\d+)_(\w+?)_(inv|buf|nand2|nor2|aoi22|aoi21|mux_ao22|sdff|icg)(_\d+)?$} [$inst getName] -> group unit]} continue
+    if {![regexp {^spare_(g\d+)_([a-z]+)_(inv|buf|nand2|nor2|aoi22|aoi21|mux_ao22|mux_inv|sdff|icg)(_\d+)?$} [$inst getName] -> group unit]} continue
     dict incr groups "$group $unit" [spare_free $inst]
 }
 dict for {group free} $groups { puts $report [format "%-16s %2d" $group $free] }
