@@ -18,9 +18,11 @@ import klayout.db as db
 
 CUTS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0)]
 OUTLINE = (235, 0)
+HALO_UM = 1.5
 
 
 def locate(clip, pitch_x, pitch_y):
+    """The window of a clip by its cuts, or the candidates that its few shapes allow"""
     layout = db.Layout()
     layout.read(clip)
     for number in CUTS:
@@ -30,19 +32,22 @@ def locate(clip, pitch_x, pitch_y):
         cuts = db.Region(layout.top_cell().begin_shapes_rec(layer))
         if not cuts.is_empty():
             centre = cuts.bbox().to_dtype(layout.dbu).center()
-            return int(centre.x // pitch_x), int(centre.y // pitch_y)
+            return "cuts", [(int(centre.x // pitch_x), int(centre.y // pitch_y))]
 
-    # A clip with no cut holds a few cells at an SRAM's edge: all its shapes but the outline locate it
+    # A clip with no cut holds a few cells at the edge of an SRAM or of the notch, which may lie in the
+    # halo, so each window whose box with the halo holds them is a candidate
     shapes = db.Region()
     for layer in layout.layer_indexes():
         if (layout.get_info(layer).layer, layout.get_info(layer).datatype) != OUTLINE:
             shapes += db.Region(layout.top_cell().begin_shapes_rec(layer))
     if shapes.is_empty():
-        return None
+        return "shapes", []
     box = shapes.bbox().to_dtype(layout.dbu)
     if box.width() > pitch_x or box.height() > pitch_y:
-        return None
-    return int(box.center().x // pitch_x), int(box.center().y // pitch_y)
+        return "shapes", []
+    columns = range(int((box.left - HALO_UM) // pitch_x), int((box.right + HALO_UM) // pitch_x) + 1)
+    rows = range(int((box.bottom - HALO_UM) // pitch_y), int((box.top + HALO_UM) // pitch_y) + 1)
+    return "shapes", [(column, row) for column in columns for row in rows]
 
 
 def main():
@@ -67,15 +72,34 @@ def main():
         if len(reports) != len(clips):
             sys.exit(f"drc_windows: {run} has {len(clips)} clips but {len(reports)} reports")
         places = set()
+        undecided = []
         for clip in clips:
-            place = locate(clip, pitch_x, pitch_y)
-            if place is None:
-                sys.exit(f"drc_windows: {clip} holds no cut to locate it by")
-            places.add(place)
-        if len(places) != len(clips):
+            kind, candidates = locate(clip, pitch_x, pitch_y)
+            if not candidates:
+                sys.exit(f"drc_windows: {clip} holds nothing to locate it by")
+            if kind == "cuts":
+                if candidates[0] in places:
+                    sys.exit(f"drc_windows: {clip} falls in window {candidates[0]}, which another clip holds")
+                places.add(candidates[0])
+            else:
+                undecided.append((clip, candidates))
+
+        # A clip located by a few shapes takes the one candidate that no other clip of the run holds. Where
+        # two are free it is left out, so that the windows counted as drawn never include a guess.
+        unlocated = []
+        for clip, candidates in undecided:
+            free = [place for place in candidates if place not in places]
+            if len(free) == 1:
+                places.add(free[0])
+            elif free:
+                unlocated.append(f"{os.path.basename(clip)} (one of " + " ".join(f"{c},{r}" for c, r in free) + ")")
+            else:
+                sys.exit(f"drc_windows: {clip} has no free window among {candidates}")
+        if len(places) + len(unlocated) != len(clips):
             sys.exit(f"drc_windows: {run}: {len(clips)} clips fall in {len(places)} windows")
         drawn[run] = places
-        print(f"drc_windows: {run}: {len(clips)} windows")
+        print(f"drc_windows: {run}: {len(clips)} windows, {len(places)} located"
+              + (f", not counted: {', '.join(unlocated)}" if unlocated else ""))
 
     # Union, and the windows never drawn
     union = set().union(*drawn.values())
