@@ -4,10 +4,9 @@
 #   drc_windows.py --die W H [--columns 23 --rows 22] [--targets BOXES] [--report FILE] RUN...
 # Sign-off cuts the die into a grid of windows and checks a draw of them, each as a clip with a halo. A clip
 # keeps long wires whole, but only the cuts inside it, so a window is located by the centre of the box of
-# its cuts: V1 where it holds cells, the upper cuts over an SRAM, or by its few shapes where it holds no
-# cut. Targets are boxes in um (name, layer,
-# x0, y0, x1, y1 a line), such as the changed shapes of a metal revision; each window they touch must be
-# among those drawn.
+# all its cuts, which the power grid's vias spread over SRAMs too, or by its few shapes where it holds no
+# cut. Targets are boxes in um (name, layer, x0, y0, x1, y1 a line), such as the changed shapes of a metal
+# revision; each window they touch must be among those drawn.
 
 import argparse
 import glob
@@ -16,7 +15,7 @@ import sys
 
 import klayout.db as db
 
-CUTS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0)]
+CUTS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0), (95, 0)]
 OUTLINE = (235, 0)
 HALO_UM = 1.5
 
@@ -25,14 +24,14 @@ def locate(clip, pitch_x, pitch_y):
     """The window of a clip by its cuts, or the candidates that its few shapes allow"""
     layout = db.Layout()
     layout.read(clip)
+    cuts = db.Region()
     for number in CUTS:
         layer = layout.find_layer(*number)
-        if layer is None:
-            continue
-        cuts = db.Region(layout.top_cell().begin_shapes_rec(layer))
-        if not cuts.is_empty():
-            centre = cuts.bbox().to_dtype(layout.dbu).center()
-            return "cuts", [(int(centre.x // pitch_x), int(centre.y // pitch_y))]
+        if layer is not None:
+            cuts += db.Region(layout.top_cell().begin_shapes_rec(layer))
+    if not cuts.is_empty():
+        centre = cuts.bbox().to_dtype(layout.dbu).center()
+        return "cuts", [(int(centre.x // pitch_x), int(centre.y // pitch_y))]
 
     # A clip with no cut holds a few cells at the edge of an SRAM or of the notch, which may lie in the
     # halo, so each window whose box with the halo holds them is a candidate
