@@ -203,3 +203,69 @@ parent and a tester need from it.
      - None needed: the stream was measured against the notch, and the
        routed-layout check now fails a pin shape that crosses the outline.
      - ``check-notch`` and ``check-route`` with their planted faults (R19).
+
+Release 1.1 review
+------------------
+
+These findings were raised on the plan for the first metal revision, against
+the released RTL, bench and spare cells. The revision saturates ``DROPPED`` and
+adds ``REVISION`` at 0x08, in metal only, on release 1.0's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-1
+     - high
+     - Once the RTL holds the revision, the flow synthesizes and places it
+       afresh, so the start of the change is no longer release 1.0 and the
+       frozen check compares against the wrong base.
+     - Release 1.0's ingress and register file stay under ``release_1_0/``,
+       with the digest of R19's final DEF. ``make base`` builds the base from
+       them, and the change stage stops unless the base's DEF matches.
+     - ``make base-check`` in CI and in R23; sign-off's ``frozen`` on R23,
+       started from the rebuilt base.
+   * - ER-2
+     - high
+     - The bench treated 0x08 as unused and checked ``DROPPED`` modulo 256,
+       and no run sent 256 framing errors, so a mutant of the 255 compare
+       could survive.
+     - The bench expects the saturating count and ``REVISION``. The
+       ``dropped`` run raises 300 framing errors and reads ``DROPPED`` at 254,
+       255, 256 and 300, then after ``rst_n`` and ``reg_rst_n`` alone.
+     - ``dropped`` and ``config``; sign-off's bench, coverage, mutants and
+       gatesim (R23). Hand-planted mutants of the compare (254), of the
+       revision and of the window each failed the bench.
+   * - ER-3
+     - medium
+     - The counter flops run on the free-running clock with a hold mux in
+       each input cone. Gating a net that also carries the reset would leave
+       255 after ``rst_n``, and gating the binary flops alone would let the
+       Gray count wrap.
+     - ``net9029``, the buffered OR of ``cut_block`` and ``discard_run``,
+       alone selects hold or increment in all 16 cones and carries no reset.
+       Its three loads take the gated enable.
+     - Equivalence of the changed netlist with the changed RTL (own check
+       and sign-off's ``equiv`` and ``rtl``, R23); ``dropped`` in gatesim.
+   * - ER-4
+     - medium
+     - ``reg_rst_n`` alone clears the Gray synchronizer, so a read in the
+       first ``reg_clk`` cycles after it returns 0 with 255 counted.
+     - The interface specification gives the window of three ``reg_clk``
+       edges after either reset, and the bench allows exactly that window.
+     - ``dropped``: ten ``reg_rst_n`` and five ``rst_n`` resets with reads
+       at each edge of the window. A bench copy with the window one edge
+       shorter or longer failed.
+   * - ER-5
+     - medium
+     - Sign-off's DRC draws about a fifth of the windows, so a window that a
+       changed net crosses is checked with a chance of about 0.2.
+     - Further draws with other seeds until each window that a changed shape
+       touches has been checked, then the rest of the die.
+     - ``make eco1-drc-windows`` over the draws of R22, recorded in
+       ``runs/r21_r24_revision.rst``.

@@ -781,6 +781,13 @@ stand at the centres of its registers, found by k-means, and 16 more groups are
 spread over the rest of the core in the same way. They add 110 um2, 0.3 points
 of utilization.
 
+Release 1.1 took 14 of them (``make eco1``): groups g47 and g45 of the register
+file, nearest to the counter's enable and to ``reg_rdata[0]``, gave seven each.
+The DROPPED counter's flops stand in the ingress column, but its next-state
+logic and the enable's loads stand beside the register file, so no group of
+the ingress was needed. The change's wires run on M2 and M3 with every other
+net held as fixed metal, so only M1 to M3 and their vias change.
+
 Routing and placement
 ^^^^^^^^^^^^^^^^^^^^^
 

@@ -19,3 +19,23 @@ pcc,setup_slack_ns,0.016638
 pcc,synth_cells,76626
 pcc,timed_endpoints,103933
 pcc,wire_length_um,663894
+pcc_eco1,bench_cycles_per_block,47.75
+pcc_eco1,bench_full_load_end_ns,5649.8
+pcc_eco1,bench_full_load_start_ns,1766.5
+pcc_eco1,bench_idle_end_ns,3133.9
+pcc_eco1,bench_idle_start_ns,465.9
+pcc_eco1,bench_partial_end_ns,5011.5
+pcc_eco1,bench_partial_start_ns,405.2
+pcc_eco1,cell_area_um2,14130
+pcc_eco1,core_area_um2,46048.3
+pcc_eco1,die_area_um2,46980.3
+pcc_eco1,excepted_endpoints,340
+pcc_eco1,exceptions,26
+pcc_eco1,hold_slack_ns,0.007895
+pcc_eco1,max_delays_ns,15.6667
+pcc_eco1,period_ns,0.6667
+pcc_eco1,power_mw,110.478
+pcc_eco1,setup_slack_ns,0.016638
+pcc_eco1,synth_cells,75139
+pcc_eco1,timed_endpoints,103933
+pcc_eco1,wire_length_um,664016
