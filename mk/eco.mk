@@ -103,7 +103,8 @@ ci-eco: eco1 synth
 # the changed shapes touch; fails while a touched window is not yet drawn
 PYTHON_EXE ?= python3
 ECO_DIE = $(shell sed -n 's/^set die_size {\(.*\)}/\1/p' flow/settings.tcl)
+ECO_NOTCH = $(shell sed -n 's/^DIEAREA ( 0 0 ) ( 0 [0-9]* ) ( \([0-9]*\) [0-9]* ) ( [0-9]* \([0-9]*\) ).*/\1e-3 \2e-3/p' $(ECO_DIR)/9_final.def)
 .PHONY: eco1-drc-windows
 eco1-drc-windows: $(ECO_DIR)/eco_diff.txt
-	$(PYTHON_EXE) scripts/drc_windows.py --die $(ECO_DIE) --targets $(ECO_DIR)/eco_boxes.txt \
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(ECO_DIE) --notch $(ECO_NOTCH) --targets $(ECO_DIR)/eco_boxes.txt \
 	  --report $(ECO_DIR)/drc_windows.txt $(DRC_RUNS)

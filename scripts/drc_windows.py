@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--rows", type=int, default=22)
     parser.add_argument("--targets")
     parser.add_argument("--report")
+    parser.add_argument("--notch", nargs=2, type=float, metavar=("X", "Y"),
+                        help="corner of the notch at the die's north-east: windows wholly in it are counted apart")
     args = parser.parse_args()
     pitch_x = args.die[0] / args.columns
     pitch_y = args.die[1] / args.rows
@@ -127,6 +129,10 @@ def main():
         lines.append(f"targets drawn {len(touched) - len(unchecked)} of {len(touched)}; not yet: "
                      + (" ".join(f"{c},{r}" for c, r in unchecked) or "none"))
         status = 1 if unchecked else 0
+    if args.notch:
+        outside = [(c, r) for c, r in missing if c * pitch_x >= args.notch[0] and r * pitch_y >= args.notch[1] - 1e-6]
+        lines.append(f"never drawn wholly in the notch, outside the L: {len(outside)}")
+        lines.append("never drawn in the L: " + (" ".join(f"{c},{r}" for c, r in missing if (c, r) not in outside) or "none"))
     lines.append("never drawn: " + (" ".join(f"{c},{r}" for c, r in missing) or "none"))
     text = "\n".join(lines) + "\n"
     print(text, end="")
