@@ -312,6 +312,60 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,130
      - ``r14_r20_closure.rst``
+   * - R21
+     - 476e4f0 to 20f8d72
+     - release 1.0 rebuilt (DEF = R19's), metal revision on it, ``frozen``
+       alone: 34 nets rerouted, M1 to M3 changed; the planted resize fails
+     - +12.0
+     - 0
+     - +7.8
+     - n/a
+     - 136
+     - 14,130
+     - ``r21_r24_revision.rst``
+   * - R22
+     - 1386cfc to 2d84064
+     - sign-off ``drc`` alone on R21's layout, seeds 101 and up
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off DRC)
+     - 14,130
+     - ``r21_r24_revision.rst``
+   * - C4
+     - f096e45
+     - CI on a clean checkout, empty HOME, with the metal revision: passes in
+       10 min 21 s
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r21_r24_revision.rst``
+   * - R23
+     - f096e45
+     - ``make signoff-eco1`` on a clean clone, recorded: SIGNOFF PASS
+       ``pcc_eco1``
+     - +16.6 (sign-off), +12.0 (flow)
+     - 0
+     - +7.9 (sign-off), +7.8 (flow)
+     - n/a
+     - 0 (sign-off routing and DRC); 136 (router)
+     - 14,130
+     - ``r21_r24_revision.rst``
+   * - R24
+     - 684620f
+     - sign-off ``--release`` of ``pcc_eco1`` on R23's layout with its record:
+       SIGNOFF PASS, 31 checks
+     - +16.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 14,130
+     - ``r21_r24_revision.rst``
 
 Own measurements
 ----------------
