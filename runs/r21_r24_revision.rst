@@ -168,7 +168,7 @@ R22: every DRC window that the change touches
 
 Sign-off's DRC deck checks 102 of the die's 506 windows (a grid of 23 x 22,
 9.650 x 9.622 um, each with a halo) a run. R22 ran the ``drc`` check alone on
-R21's layout, which R23 rebuilt byte for byte, with seeds 101 to 113, two or
+R21's layout, which R23 rebuilt byte for byte, with seeds 101 to 115, two or
 three at a time at 4 threads each, each with its own output folder (14 to 18
 minutes each). ``make eco1-drc-windows`` locates the windows that each run
 drew, from the cuts in its clips, and holds them against the windows that the
@@ -181,28 +181,28 @@ outside the stock classes.
    * - Window (column, row)
      - Drawn by
    * - 1,0 (x 9.7 to 19.3 um, the patch taken off ``_000095_``)
-     - seed 105
+     - seeds 105, 113
    * - 5,0 (x 48.2 to 57.9 um, the QN branches at the pixel buffer's edge)
      - seed 108
    * - 6,0 (x 57.9 to 67.5 um, group g47 and the enable's loads)
-     - seeds 101, 105, 106, 109, 110
+     - seeds 101, 105, 106, 109, 110, 112, 114, 115
    * - 7,0 (x 67.5 to 77.2 um, group g45 and ``reg_rdata[0]``)
-     - seeds 101, 103, 104
+     - seeds 101, 103, 104, 111, 113
 
 .. code-block:: text
 
-   drawn 327 of 506 over 14 runs, 179 never drawn
+   drawn 331 of 506 over 16 runs, 175 never drawn
    targets touch 4 windows: 1,0 5,0 6,0 7,0
    targets drawn 4 of 4; not yet: none
    never drawn wholly in the notch, outside the L: 75
 
-The 14 runs are R23's own draw and seeds 101 to 113. Each window that a
+The 16 runs are R23's own draw and seeds 101 to 115. Each window that a
 changed shape touches has been checked. The union grows slowly, since the
 draws favour some windows: the windows mostly over SRAMs (the pixel buffer
 and the above-row store in columns 0 to 4, the coder's SRAMs in columns 14 and
 15), the top row and the coder's south-east corner are rarely drawn. Of the
-179 windows never drawn, 75 lie wholly in the notch and hold nothing of the
-macro, and 104 lie in the L and are unchecked; the README names them.
+175 windows never drawn, 75 lie wholly in the notch and hold nothing of the
+macro, and 100 lie in the L and are unchecked; the README names them.
 
 R23: the recorded run
 ---------------------

@@ -324,8 +324,8 @@ standard-cell area in um2, fillers and taps left out.
      - 14,130
      - ``r21_r24_revision.rst``
    * - R22
-     - 1386cfc to 2d84064
-     - sign-off ``drc`` alone on R21's layout, seeds 101 and up
+     - 1386cfc to a02efb3
+     - sign-off ``drc`` alone on R21's layout, seeds 101 to 115
      - n/a
      - n/a
      - n/a
@@ -337,6 +337,16 @@ standard-cell area in um2, fillers and taps left out.
      - f096e45
      - CI on a clean checkout, empty HOME, with the metal revision: passes in
        10 min 21 s
+     - +12.0
+     - 0
+     - +7.8
+     - 13 edges
+     - 136
+     - 14,130
+     - ``r21_r24_revision.rst``
+   * - C5
+     - 7f9c15f
+     - CI on a clean checkout, empty HOME, at release 1.1: passes in 8 min 5 s
      - +12.0
      - 0
      - +7.8
