@@ -81,6 +81,11 @@ module pcc
   logic [BEAT_PIXELS*3-1:0]            res_index;
   logic [BEAT_PIXELS-1:0]              res_escape;
   logic [BEAT_BITS-1:0]                res_pixels;
+  logic                                config_busy;
+  logic                                engine_wake;
+  logic [3:0]                          engine_hold;
+  logic                                engine_enable;
+  logic                                engine_clk;
 
   // Scan chains are stitched at layout
   assign scan_out = '0;
@@ -101,6 +106,33 @@ module pcc
   );
 
   // Register file on reg_clk
+  // Stop the clock of the pixel buffer, the engine and the coder at idle
+  // The ingress, the configuration core and the synchronizers stay on clk. The gate opens while the
+  // core reset is asserted, while the ingress holds a beat or a block (its beat register included, so
+  // the cycle that writes row 0 has its edge), while the engine or the coder has work, the output port
+  // holds a word, the cache sweep or a configuration transfer runs, and for ENGINE_HOLD cycles after,
+  // counted on clk, so that the end-of-block and idle flags settle.
+  localparam logic [3:0] ENGINE_HOLD = 4'd8;
+
+  assign engine_wake = ~core_rst_n | ~ingress_empty | ~engine_idle | ~coder_idle | syn_valid | ~cache_ready | config_busy;
+
+  always_ff @(posedge clk) begin
+    if (engine_wake) begin
+      engine_hold <= ENGINE_HOLD;
+    end else if (engine_hold != 4'd0) begin
+      engine_hold <= engine_hold - 4'd1;
+    end
+  end
+
+  assign engine_enable = engine_wake | (engine_hold != 4'd0);
+
+  pcc_clock_gate u_engine_gate (
+    .clk        (clk),
+    .enable     (engine_enable),
+    .test_enable(scan_en),
+    .gated_clk  (engine_clk)
+  );
+
   pcc_regfile #(
     .LANES(LANES)
   ) u_regfile (
@@ -132,6 +164,7 @@ module pcc
     .config_transfer (config_transfer),
     .config_done     (config_done),
     .need_config     (need_config),
+    .config_busy     (config_busy),
     .config_loaded   (config_loaded),
     .control_enable  (control_enable),
     .block_config    (block_config),
@@ -177,7 +210,7 @@ module pcc
 
   // Pixel buffer
   pcc_pixel_buffer u_pixel_buffer (
-    .clk        (clk),
+    .clk        (engine_clk),
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
     .write_valid(write_valid),
@@ -194,7 +227,7 @@ module pcc
   pcc_engine #(
     .LANES(LANES)
   ) u_engine (
-    .clk              (clk),
+    .clk              (engine_clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .desc_valid       (desc_valid),
@@ -229,7 +262,7 @@ module pcc
 
   // Coder
   pcc_coder u_coder (
-    .clk              (clk),
+    .clk              (engine_clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .block_start      (block_start),

@@ -62,6 +62,7 @@ module pcc_above_store
 
     pcc_sram_256x128 bank (
       .clk   (clk),
+      .scan_en(scan_en),
       .enable(read | write),
       .write (write),
       .addr  (write ? write_column : read_column),

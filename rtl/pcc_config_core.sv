@@ -13,6 +13,7 @@ module pcc_config_core
   input  core_config_t  config_transfer,
   output logic          config_done,
   output logic          need_config,
+  output logic          config_busy,
 
   // Copy in force
   output logic          config_loaded,
@@ -58,6 +59,9 @@ module pcc_config_core
       end
     end
   end
+
+  // Report a transfer in progress to the engine gate
+  assign config_busy = request_synced ^ config_done;
 
   // Take the whole set from the holding register
   pcc_clock_gate u_copy_gate (

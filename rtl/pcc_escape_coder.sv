@@ -353,6 +353,7 @@ module pcc_escape_coder
     end
     pcc_sram_256x32 u_cache (
       .clk   (sram_clk),
+      .scan_en(scan_en),
       .enable(bank_read || bank_write || bank_sweep),
       .write (bank_write || bank_sweep),
       .addr  (bank_address),

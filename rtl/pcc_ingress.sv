@@ -95,6 +95,8 @@ module pcc_ingress
   logic                 ready_next;
   logic [7:0]           dropped_count;
   logic [7:0]           dropped_count_next;
+  logic                 dropped_step;
+  logic                 dropped_clk;
   logic [SLOTS-1:0]     descriptor_clk;
   descriptor_t          descriptor [SLOTS];
   descriptor_t          fill_descriptor;
@@ -171,13 +173,22 @@ module pcc_ingress
 
   // Count framing errors in Gray code for the register clock
   // The count holds at 255: the Gray code stops at 8'h80, still one bit a step from 254.
+  // Its gate also opens while the core reset is asserted, so that rst_n alone clears it.
   assign dropped_count_next = dropped_count + 8'd1;
+  assign dropped_step = (cut_block | discard_run) & (dropped_count != 8'hff);
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_dropped_gate (
+    .clk        (clk),
+    .enable     (dropped_step | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (!core_rst_n) begin
       dropped_count <= 8'd0;
       dropped_gray <= 8'd0;
-    end else if ((cut_block || discard_run) && dropped_count != 8'hff) begin
+    end else begin
       dropped_count <= dropped_count_next;
       dropped_gray <= dropped_count_next ^ (dropped_count_next >> 1);
     end

@@ -146,6 +146,7 @@ module pcc_output_fifo (
     end
     pcc_sram_128x64 u_fifo (
       .clk   (free_clk),
+      .scan_en(scan_en),
       .enable(bank_write || bank_read),
       .write (bank_write),
       .addr  (bank_address),

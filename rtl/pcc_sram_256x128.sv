@@ -2,6 +2,7 @@
 
 module pcc_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -9,11 +10,22 @@ module pcc_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic         macro_clk;
   logic         read_issued;
+  logic         output_clk;
   logic [127:0] macro_rdata;
 
+  // Clock the macro only in its access cycles
+  // The macro does nothing while ce_in is low, so the gate changes no value.
+  pcc_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(addr),
@@ -27,10 +39,15 @@ module pcc_sram_256x128 (
   end
 
   // Register the macro output at its pins
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata <= macro_rdata;
-    end
+  pcc_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (read_issued),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

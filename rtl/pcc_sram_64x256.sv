@@ -10,12 +10,22 @@ module pcc_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic         macro_clk;
   logic         read_issued;
   logic         output_clk;
   logic [255:0] macro_rdata;
 
+  // Clock the macro only in its access cycles
+  // The macro does nothing while ce_in is low, so the gate changes no value.
+  pcc_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(addr),
