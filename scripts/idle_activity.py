@@ -13,7 +13,7 @@ CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", re.M)
 PIN = re.compile(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$\[\].]+)\s*\(([^;]*)\)\s*;", re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-RECORD = re.compile(r"^\s*\((\S+)\s+\(T0\s+\d+\)\s*\(T1\s+\d+\)\s*\(TX\s+\d+\)\s*\(TC\s+(\d+)\)\s*\)")
+RECORD = re.compile(r"^\s*\((\S+)\s+\(T0\s+\d+\)\s*\(T1\s+(\d+)\)\s*\(TX\s+\d+\)\s*\(TC\s+(\d+)\)\s*\)")
 CONSTANT = re.compile(r"^\d*'[bB][01]$")
 UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 LABEL = "idle-activity"
@@ -162,7 +162,8 @@ def read_activity(path, scope, clock):
 
     # Keep the records of the scope's own nets
     # The macro instances below it hold the same wires under their pin names.
-    path_now, blocks, toggles = [], [], {}
+    unit_ps = int(timescale.group(1)) * UNITS_PS[timescale.group(2)]
+    path_now, blocks, toggles, high_ps = [], [], {}, {}
     for line in text.splitlines():
         opened = re.match(r"\s*\(INSTANCE\s+(\S+)", line)
         if opened:
@@ -176,7 +177,9 @@ def read_activity(path, scope, clock):
         elif path_now == scope and blocks and blocks[-1] == "NET":
             record = RECORD.match(line)
             if record:
-                toggles[record.group(1).replace("\\", "")] = int(record.group(2))
+                name = record.group(1).replace("\\", "")
+                high_ps[name] = int(record.group(2)) * unit_ps
+                toggles[name] = int(record.group(3))
     if not toggles:
         stop(f"{path} has no nets under {'/'.join(scope)}")
     progress(f"read {path}: {len(toggles)} nets over {width_ps / 1000:.1f} ns ({cycles} cycles of {period_ps} ps)")
@@ -188,12 +191,12 @@ def read_activity(path, scope, clock):
     if abs(toggles[clock] - expected) > 2:
         stop(f"clock port {clock} toggled {toggles[clock]} times in the window, not {expected}")
     progress(f"clock port {clock} toggled {toggles[clock]} times")
-    return toggles
+    return toggles, high_ps, period_ps
 
 
 def check(arguments):
     _, instances, cells = load(arguments)
-    toggles = read_activity(arguments.activity, arguments.scope.split("/"), arguments.clock)
+    toggles, _, _ = read_activity(arguments.activity, arguments.scope.split("/"), arguments.clock)
     failures = []
 
     # Measure the clock pin of every SRAM
@@ -217,6 +220,23 @@ def check(arguments):
                 held += 1
     if len(macros) != arguments.macros:
         failures.append(f"found {len(macros)} SRAM macros, not {arguments.macros}")
+
+    # Count each SRAM's clock pulses against its access cycles in a window with traffic
+    # At idle the engine gate stops every SRAM gate's clock too, so a gate held open shows only here.
+    if arguments.access_activity:
+        busy_toggles, busy_high, period_ps = read_activity(arguments.access_activity, arguments.scope.split("/"),
+                                                           arguments.clock)
+        for name in macros:
+            clock_net = net_name(instances[name]["pins"].get("clk", ""))
+            enable_net = net_name(instances[name]["pins"].get("ce_in", ""))
+            if clock_net not in busy_toggles or enable_net not in busy_high:
+                failures.append(f"sram {name}: clk or ce_in net has no record in {arguments.access_activity}")
+                continue
+            pulses = busy_toggles[clock_net] // 2
+            access = round(busy_high[enable_net] / period_ps)
+            progress(f"sram {name} with traffic: {pulses} clock pulses in {access} access cycles")
+            if pulses > access + 1:
+                failures.append(f"sram {name}: clk net {clock_net} pulsed {pulses} times in {access} access cycles")
 
     # Sort the flops by the activity of their clock pins
     flops, spares, free_running, unclassified = 0, [], [], []
@@ -326,6 +346,7 @@ checking.add_argument("--scope", default="pcc_tb/dut")
 checking.add_argument("--clock", default="clk", help="clock port that must run through the window")
 checking.add_argument("--macros", type=int, default=10)
 checking.add_argument("--report", required=True, help="list of the flops with a toggling clock")
+checking.add_argument("--access-activity", help="activity file of a window with traffic, with window.txt beside it")
 planting = commands.add_parser("plant", help="copy the netlist with one SRAM clock gate always enabled")
 planting.add_argument("--out", required=True)
 arguments = parser.parse_args()
