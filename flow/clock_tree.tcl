@@ -8,33 +8,37 @@ set block [ord::get_db_block]
 # The platform's clock estimate is close to the resistance of M2, while the tree runs on M5 and above.
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# Take the SRAM clock pins off the tree
-# Left on, they would share one macro branch with its own balance, apart from the registers that they
-# talk to. They are hung on the register tree once it is built.
-set sram_clock_pins {}
+# Take the SRAM clock gates off the tree
+# Left on, each gate would be a branch of one sink, balanced apart from the registers that its macro
+# talks to. The gates are hung on the register tree once it is built.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {[regexp {^(BUF|INV)} $master]} { return [clock_driver [[$inst findITerm A] getNet]] }
+    }
+    return ""
+}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clock_pins $pin [$pin getNet]
-    $pin disconnect
+    set gate [clock_driver [$pin getNet]]
+    if {$gate eq ""} { error "no clock gate drives the clock pin of [$inst getName]" }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $pin $gate [$gate_clock getNet]
+    $gate_clock disconnect
 }
 
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
 
-# Hang each SRAM clock pin on the register tree, through a buffer of its own
-# The buffer sits at the SRAM pin and is driven by the net that drives the nearest ungated leaf buffer,
-# so the SRAM is clocked as the registers of that leaf. Hung on the leaf net itself, with 35 to 57 um
-# of wire, an SRAM came 50 ps late and slowed the leaf's edge to 140 ps at SS.
-proc gated {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match ICG* $master]} { return 1 }
-        if {[regexp {^(BUF|INV)} $master]} { return [gated [[[$iterm getInst] findITerm A] getNet]] }
-    }
-    return 0
-}
+# Hang each SRAM clock gate on the register tree, in the place of a leaf buffer
+# The gate sits at the SRAM pin and is driven by the net that drives the nearest leaf buffer of its own
+# clock, so the SRAM is clocked as the registers of that leaf. It is sized to drive the pin's 25 fF
+# alone: the smallest gate gave about 200 ps of transition there.
 proc root_net {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -55,13 +59,12 @@ foreach net [$block getNets] {
             incr sinks
         }
     }
-    if {$driver eq "" || !$sinks || ![regexp {^BUF} [[$driver getMaster] getName]] || [gated $net]} continue
+    if {$driver eq "" || !$sinks || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
     lappend leaves [list $driver [[root_net $net] getName]]
 }
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set count 0
-foreach {pin old_net} $sram_clock_pins {
+set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate]
+foreach {pin gate old_net} $sram_gates {
     set root [[root_net $old_net] getName]
     set box [$pin getBBox]
     set best ""
@@ -77,18 +80,13 @@ foreach {pin old_net} $sram_clock_pins {
     }
     if {$best eq ""} { error "no leaf of $root for [[$pin getInst] getName]" }
     set feed [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
-    set net [odb::dbNet_create $block sram_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster $sram_gate_master
     lassign [box_centre $box] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock %-44s from %-24s beside %s, %.1f um away" [[$pin getInst] getName] [$feed getName] \
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "SRAM clock gate %-44s from %-24s beside %s, %.1f um away" [$gate getName] [$feed getName] \
         [$best getName] [expr {$best_distance / double($dbu)}]]
-    incr count
 }
 global_connect
 

@@ -108,7 +108,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew 25
 set sram_clock_pin clk
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_gate ICGx4_ASAP7_75t_L
 
 # Routing
 # Global routing keeps a quarter of M2 and M3 in hand for pin access and a tenth of the upper layers.
