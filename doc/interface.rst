@@ -529,6 +529,67 @@ sent, or is not loaded. When the register reset ends, the register file sends
 its reset values to the core. A write that had been requested but not
 acknowledged must be requested again.
 
+Clocks at idle
+--------------
+
+In release 2.0 the block stops its own clocks when it has no work. Nothing of
+this is visible at the ports: every port behaves cycle for cycle as in release
+1.1, and the register map, ``REVISION`` included, is unchanged.
+
+``clk`` reaches the block's logic through one engine gate and, below it, the
+gates of each unit and register group. The engine gate feeds the pixel buffer,
+the engine and the coder with the output FIFO. Each of the ten SRAMs has a gate
+of its own below it, open only in the cycles in which the SRAM is read or
+written, and each SRAM's read register is clocked only in the cycle after a
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Clock
+     - At idle
+   * - Ingress (``pix_*`` handshake, framing, slot ring)
+     - ``clk``
+     - runs, so that the first beat after idle is taken and written at once
+   * - Configuration core and the ``clk`` synchronizers
+     - ``clk``
+     - runs, so that a register write is loaded at idle
+   * - Register file and the ``reg_clk`` synchronizers
+     - ``reg_clk``
+     - runs
+   * - Pixel buffer, engine, coder, output FIFO
+     - behind the engine gate
+     - stopped
+   * - SRAMs and their read registers
+     - behind their own gates, below the engine gate
+     - stopped
+   * - ``DROPPED`` counter
+     - behind its own gate, open on a count step or while the core reset is
+       asserted
+     - stopped
+
+The engine gate is open while any of the following holds, and for eight
+``clk`` cycles after the last of them ends:
+
+- the synchronized ``rst_n`` is asserted,
+- the ingress holds an accepted beat or a block in the pixel buffer,
+- the engine or the coder has a block in flight,
+- ``syn_valid`` is high,
+- the color cache is being cleared,
+- a configuration transfer is in progress in the core.
+
+Each term comes from a register. A beat accepted at idle opens the gate in the
+cycle in which it is written to the pixel buffer, so no beat is lost and
+``pix_ready`` keeps the timing of release 1.1. The eight cycles after the last
+word leaves let the coder's end-of-block flags and ``STATUS.idle`` settle.
+
+Because the gate is open while the synchronized ``rst_n`` is asserted, a core
+reset acts on every register of the engine and the coder also when it comes at
+idle, and the color-cache sweep after it keeps the gate open. ``rst_n`` alone
+still clears ``DROPPED``. A register reset (``reg_rst_n``) touches only the
+register file, as before.
+
 Scan test
 ---------
 

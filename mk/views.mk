@@ -128,7 +128,8 @@ views-faults: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt)
 	  $(call VIEW_GDS_CHECK,$(VIEW_FAULTS)/pcc.gds)
 	@echo "views-faults: every planted fault failed its read-back"
 
-# Copies of the text views that a parent integrates, as they are committed under views/
+# Copies of the text views that a parent integrates, as they are committed under views/ (release 1.1) or
+# views_r2/ (release 2.0)
 # The tools' stamp lines go, and a first line marks each copy as generated. GDS and SPEF stay build outputs.
 VIEWS_RELEASE := $(VIEWS_DIR)/release
 VIEW_RELEASE_FILES := pcc.lef pcc_SS.lib pcc_FF.lib pcc.v $(foreach mode,$(VIEW_MODES),pcc_$(mode)_SS.sdc pcc_$(mode)_FF.sdc)
@@ -147,6 +148,7 @@ views-release: views
 	  echo "views-release: $(VIEWS_RELEASE)/$$file"; \
 	done
 
+VIEWS_COMMITTED ?= views
 views-commit: views-release
-	mkdir -p views
-	cp $(addprefix $(VIEWS_RELEASE)/,$(VIEW_RELEASE_FILES)) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_RELEASE)/,$(VIEW_RELEASE_FILES)) $(VIEWS_COMMITTED)/
