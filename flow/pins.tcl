@@ -17,6 +17,30 @@ set register_ports [ports_matching {reg_*}]
 set scan_ports [ports_matching {scan_*}]
 set core_clock_ports {clk rst_n}
 
+# Place every pin as in the released abstract, when one is named
+# A later release keeps its parent's footprint: each pin takes the layer and the shape that it has there.
+if {[info exists pin_abstract]} {
+    set stream [open $pin_abstract]
+    set name ""
+    set placed 0
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set name [expr {[[ord::get_db_block] findBTerm $pin] eq "NULL" ? "" : $pin}]
+        } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$name ne "" && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            incr placed
+            set name ""
+        }
+    }
+    close $stream
+    set ports [llength [[ord::get_db_block] getBTerms]]
+    if {$placed != $ports} { error "$pin_abstract places $placed pins of $ports" }
+    puts "Placed $placed pins as in $pin_abstract"
+    return
+}
+
 # Put the pixel stream on the west edge of the south band
 set_io_pin_constraint -pin_names $pixel_ports -region "left:$core_bottom-$notch_bottom"
 

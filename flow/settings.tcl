@@ -54,6 +54,9 @@ set pin_layers_vertical {M5 M7}
 set pin_pitch_tracks 4
 set syntax_corner_reach 24.0
 
+# Keep release 1.1's pins: each takes its layer and shape from release 1.1's committed abstract
+set pin_abstract views/pcc.lef
+
 # Routing layers
 # Signals may use M1 to M7. Routing starts on M2, since M1 holds the cell pins and the rails.
 set signal_layers M2-M7
