@@ -167,13 +167,15 @@ layout-script:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pcc.toml
 SIGNOFF_JOBS ?= 4
+# The level pcc judges release 1.0 unless told otherwise, so the flow here names its own design and layout
+SIGNOFF_WORKING = -D design=design.json -D sources=. -D layout=$(BUILD_DIR)
 CI_DIR ?= build/ci
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 signoff-early: $(BUILD_DIR)/4_repair_timing.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
 # Whole sign-off: every result from the checkout to GDS, the sign-off run and the project's own scripts
 # Each own script runs even after another has failed, and the target fails if any did.
@@ -183,7 +185,7 @@ OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-fau
   power power-faults views-faults proof-mutant105 proof-mutant105-fault pin-table
 signoff: gds views picture
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

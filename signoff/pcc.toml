@@ -1,8 +1,13 @@
 include = "signoff/pcc.limits.toml"
-design = "design.json"
+design = "$design"
 
+# Release 1.0 on its base layout, as R19 signed it off
+# Release 1.0 is release 1.1's sources with release_1_0/ laid over them, rebuilt by make base. The working
+# flow takes the same level with -D design=design.json -D sources=. -D layout=build/pcc.
 [vars]
-layout = "build/pcc"
+design = "release_1_0/design.json"
+sources = "release_1_1"
+layout = "build/base"
 
 [files]
 synth = "$layout/synth/synth.v"
@@ -11,31 +16,31 @@ gds = "$layout/9_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$sources/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$sources/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["$sources/constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
+model = ["$sources/rtl/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
+model = ["$sources/rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
+model = ["$sources/rtl/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
+model = ["$sources/rtl/macros/fakeram7_128x64.sv"]
 
 # Scan chains stitched in the layout
 [[inserted]]

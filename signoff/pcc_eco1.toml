@@ -1,13 +1,14 @@
 include = "signoff/pcc_eco1.limits.toml"
-design = "design.json"
+design = "release_1_1/design.json"
 
 # Release 1.1: release 1.0's layout changed in metal only
 # The base is rebuilt from release 1.0's sources (make base), the change is the spare-cell stage on it
-# (make eco1), and the reference netlist is the changed RTL synthesized again (make synth).
+# (make eco1), and the reference netlist is release 1.1's RTL synthesized again (make eco1-synth). Each is
+# built in a source tree of its own release, whatever the working flow holds.
 [vars]
 layout = "build/eco1"
 base = "build/base"
-synth = "build/pcc/synth"
+synth = "build/synth_1_1"
 
 [files]
 synth = "$synth/synth.v"
@@ -24,31 +25,31 @@ reason = "metal revision 1 takes spare cells by their wires alone, so that every
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["release_1_1/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["release_1_1/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["release_1_1/constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
+model = ["release_1_1/rtl/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
+model = ["release_1_1/rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
+model = ["release_1_1/rtl/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
+model = ["release_1_1/rtl/macros/fakeram7_128x64.sv"]
 
 # Scan chains stitched in the layout
 [[inserted]]
