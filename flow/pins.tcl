@@ -19,6 +19,7 @@ set core_clock_ports {clk rst_n}
 
 # Place every pin as in the released abstract, when one is named
 # A later release keeps its parent's footprint: each pin takes the layer and the shape that it has there.
+# The shapes are made directly, since place_pin widens a shape of an odd number of grid units by one.
 if {[info exists pin_abstract]} {
     set stream [open $pin_abstract]
     set name ""
@@ -28,8 +29,11 @@ if {[info exists pin_abstract]} {
             set name [expr {[[ord::get_db_block] findBTerm $pin] eq "NULL" ? "" : $pin}]
         } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
         } elseif {$name ne "" && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-            place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            set bterm [[ord::get_db_block] findBTerm $name]
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+                expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+            $bpin setPlacementStatus PLACED
             incr placed
             set name ""
         }
