@@ -165,10 +165,10 @@ layout-script:
 
 # Sign-off
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/pcc.toml
+SIGNOFF_CONFIG := signoff/pcc_r2.toml
 SIGNOFF_JOBS ?= 4
-# The level pcc judges release 1.0 unless told otherwise, so the flow here names its own design and layout
-SIGNOFF_WORKING = -D design=design.json -D sources=. -D layout=$(BUILD_DIR)
+# The working flow is release 2.0, judged by level pcc_r2 on this build folder
+SIGNOFF_WORKING = -D layout=$(BUILD_DIR)
 CI_DIR ?= build/ci
 
 signoff-function:
@@ -177,28 +177,21 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
-# Whole sign-off: every result from the checkout to GDS, the sign-off run and the project's own scripts
-# Each own script runs even after another has failed, and the target fails if any did.
-# The run is recorded: its figures renew runs/signoff.csv, which is committed with the run's record.
+# Whole sign-off of the working flow: release 2.0's recorded run (mk/r2.mk)
+# OWN_CHECKS lists the project's own checks of a layout, each with its planted faults.
 OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-faults check-notch check-notch-fault \
   scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault bench-lanes4 metrics metrics-fault \
   power power-faults views-faults proof-mutant105 proof-mutant105-fault pin-table
-signoff: gds views picture
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+signoff: signoff-r2
 
 # Continuous integration
 # The function checks run beside the layout flow, and the layout's own checks follow it.
 ci-layout: route
 	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route check-route-faults
-	$(MAKE) equiv scan-sim scan-sim-fault
+	$(MAKE) equiv scan-sim scan-sim-fault idle-activity idle-activity-fault
 
 ci-function: signoff-function
-	$(MAKE) fourstate fourstate-fault bench-lanes4
+	$(MAKE) fourstate fourstate-fault bench-lanes4 bench-plants
 
 ci:
 	$(MAKE) -j3 ci-function ci-layout ci-eco
