@@ -269,3 +269,77 @@ adds ``REVISION`` at 0x08, in metal only, on release 1.0's layout.
        touches has been checked, then the rest of the die.
      - ``make eco1-drc-windows`` over the draws of R22, recorded in
        ``runs/r21_r24_revision.rst``.
+
+Release 2.0 review
+------------------
+
+These findings were raised on the plan for the power recovery, against the
+released RTL, flow and bench of release 1.1. Release 2.0 gates the SRAM clocks,
+the wrappers' read registers and the engine's trunk, with the bench and the
+reference model of release 1.1 unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - After idle, the first accepted beat is written to the pixel buffer in
+       the next cycle, before any planned enable term is true, so row 0 is
+       lost and a pending cache clear is not taken. After the last word
+       leaves, the end-of-block flags and ``STATUS`` idle need two more edges.
+     - The engine gate's enable takes the ingress's ``ingress_empty``, which
+       falls with its ``beat_valid`` register and its slot count, and the
+       coder's idle register, and it stays open for eight cycles after its
+       terms fall, counted on ``clk``.
+     - ``idle`` and ``partial`` (wake-up and wind-down), and every run that
+       starts from idle. ``make bench-plants``: with ``beat_valid`` left out
+       of the enable (``no_beat_term``) every run but one fails. With the
+       hold count removed (``no_hold``) the bench passes: the coder's idle
+       register already covers the last word, so that plant is a listed miss.
+   * - PR-2
+     - high
+     - ``rst_n`` asserted after traffic has drained gives the gated logic no
+       edge, so its synchronous resets never act. From power-up, whether the
+       engine is reset depends on the enable registers' random state.
+     - The engine gate's enable takes the synchronized core reset, and the
+       cache sweep that follows keeps it open.
+     - ``reset_core`` and ``dropped`` (``rst_n`` alone after drained traffic);
+       gatesim from three random starts and from all ones. The plant
+       ``no_reset_term`` fails both runs.
+   * - PR-3
+     - high
+     - A ``DROPPED`` gate enabled only by its increment passes no edge while
+       ``rst_n`` clears ``beat_valid``, so the count survives ``rst_n``.
+     - The ``DROPPED`` gate opens on a count step or while the core reset is
+       asserted. No other new gate sits ahead of flops with a synchronous
+       reset: the SRAM and read-register gates drive flops and macros
+       without one.
+     - ``dropped``. The plant ``dropped_no_reset`` fails it.
+   * - PR-4
+     - high
+     - The SRAM gate as ``ICGx1`` driving the 25 fF pin alone gives about
+       200 ps of transition, makes the macro a late branch and eats the FF
+       hold margin on its inputs.
+     - The gate takes the place of release 1.1's SRAM buffer, fed from the
+       net of the nearest leaf of its clock, placed at the pin and sized to
+       ``ICGx4``. ``make sram-clock`` reports each SRAM's arrival against the
+       registers at its pins, its read setup and its input hold at SS and FF.
+     - Sign-off's ``clocks``, ``slack`` and ``electrical`` (R25);
+       ``make sram-clock`` in R25.
+   * - PR-5
+     - medium
+     - Once release 2.0's RTL is in ``rtl/``, release 1.1's layout is compared
+       with 2.0's RTL, and a 2.0 edit of a flow script enters the 1.0 base
+       build and stops its digest check.
+     - Release 1.1 keeps a full source set under ``release_1_1/`` with its
+       own synthesis, and release 1.0's files lie over it. Each release is
+       built in a source tree of its own, and both final DEFs are held to
+       committed digests.
+     - ``make base`` and ``make eco1`` with their digest checks, in CI and in
+       R25; ``pcc_eco1``'s equivalence against release 1.1's synthesis.
