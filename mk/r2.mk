@@ -37,7 +37,8 @@ r2-picture: $(BUILD_DIR)/9_final.odb scripts/picture.tcl
 
 # Release 2.0 from a clean checkout: the layout and its views, release 1.1's layout that frozen starts from,
 # the whole sign-off of pcc_r2 with its record, and the project's own checks on the layout
-R2_OWN_CHECKS := $(OWN_CHECKS) idle-activity idle-activity-fault bench-plants sram-clock lef-footprint lef-footprint-fault
+# OWN_CHECKS is set in the Makefile after this file is read, so the list is expanded when used.
+R2_OWN_CHECKS = $(OWN_CHECKS) idle-activity idle-activity-fault bench-plants sram-clock lef-footprint lef-footprint-fault
 .PHONY: signoff-r2
 signoff-r2: gds views-release r2-picture eco1
 	status=0; \
