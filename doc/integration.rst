@@ -4,10 +4,115 @@ Integration notes
 Lovell-PCC is delivered as one flat ASAP7 macro, ``pcc``, with ten SRAMs inside.
 You place it with its notch around your entropy coder, join it to your supply
 mesh on M9 and time it from the views listed below. The ports and their
-behaviour are specified in *Lovell-PCC interface*. Release 1.1 is release 1.0's
-layout changed in metal only. The figures on this page come from the layout of
-the recorded run R19 (release 1.0), and those of release 1.1 from R23, where the
-row or the section names it. The runs are listed in ``runs/runs.rst``.
+behaviour are specified in *Lovell-PCC interface*. Release 2.0 is laid out
+afresh in release 1.1's footprint and stops its clocks at idle. Release 1.1 is
+release 1.0's layout changed in metal only. Each figure names its run: R25 for
+release 2.0, R23 for release 1.1 and R19 for release 1.0, where the row or the
+section says so, and R19 elsewhere. The runs are listed in ``runs/runs.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function, register map (``REVISION`` still reads
+1), outline, pins and pin order, so it takes release 1.1's place in your
+parent with the same abstract footprint and port budgets. Its abstract equals
+release 1.1's in outline, pins, pin order and pin shapes (``make
+lef-footprint``). Its layout is new, from the changed RTL: the same floorplan,
+macro places, supply grid and 64 groups of spare cells, but every other cell
+and wire is placed and routed again. Take its timing views and constraints
+from ``views_r2/``, since the insertion delays and the port arcs are those of
+the new tree. Release 1.1's views stay under ``views/``.
+
+Release 2.0 stops the clock of everything that has no work, as *Lovell-PCC
+interface* describes in its section Clocks at idle. Each SRAM is clocked
+through its own gate, and each SRAM read register through a gate opened by the
+read of the cycle before. An engine gate ahead of the units' gates stops the
+pixel buffer, the engine and the coder at idle.
+
+.. list-table:: Power at TT, SRAM views included where the column says so
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R19, R23)
+     - Release 2.0 (R25)
+     - Target
+   * - idle, standard cells and SRAM views
+     - 44.5 mW
+     - 2.08 mW
+     - at most 4.5 mW
+   * - idle, standard cells
+     - 2.89 mW
+     - 0.79 mW
+     - at most 1.5 mW
+   * - partial load, standard cells and SRAM views
+     - 54.1 mW
+     - 12.6 mW
+     - at most 27 mW
+   * - full load, standard cells and SRAM views
+     - 93.8 mW
+     - 57.1 mW
+     - at most 80 mW
+   * - full load, standard cells
+     - 51.88 mW
+     - 48.25 mW
+     - at most 51.88 mW
+   * - flops behind a clock gate, spares left out
+     - 95.8%
+     - 99.6% (74 of 16,571 free-running)
+     - at least 98%
+   * - SRAM clock pins toggling at idle
+     - 10
+     - 0
+     - 0
+
+The 74 flops that stay on a free-running clock are those that must see every
+edge at idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Flops
+     - Reason
+   * - ``u_ingress``
+     - 26
+     - pixel handshake, framing, slot ring and descriptor offer: the first
+       beat after idle is framed and written with no lost cycle
+   * - ``u_config_core``
+     - 5
+     - core half of the configuration handshake and the idle flag for
+       ``STATUS``
+   * - synchronizers on ``clk``
+     - 4
+     - the core reset and the configuration request
+   * - engine gate
+     - 4
+     - the hold count, which counts the free clock by design
+   * - ``u_regfile``
+     - 9
+     - register-port handshake on ``reg_clk``
+   * - synchronizers on ``reg_clk``
+     - 26
+     - ``DROPPED`` and ``STATUS`` into ``reg_clk`` and the register reset
+
+Each SRAM gate stands at its macro's clock pin, is fed from the net that
+drives the nearest leaf buffer of its clock, and is sized to ``ICGx4`` for the
+pin's 25 fF. ``make sram-clock`` gives each SRAM's clock arrival against the
+registers at its pins (R25): at SS the macros are clocked 6 to 95 ps before
+the registers that drive their inputs and 31 to 71 ps after those that take
+their read data, with read setup slack of 284 ps or more and input setup
+slack of 16.7 ps or more. At FF the hold slack on the macro inputs is 12.2 ps
+or more. The clock pins' transition is 62.9 ps at SS and 30.5 ps at FF.
+
+At full load the ``clk`` tree draws 18.53 mW at TT (21.46 mW in release 1.1):
+5.82 mW in 748 buffers, 3.04 mW in 439 clock gates and 9.68 mW at the clock
+pins of 16,433 flops. The ten SRAM clock pins draw 7.23 mW in the SRAM views
+(40.3 mW in release 1.1), and the ``reg_clk`` tree 0.03 mW. Full load draws
+41.22 mW of standard cells (50.07 mW with the SRAM views) at SS and 62.66 mW
+(71.52 mW) at FF. The idle floor of 0.79 mW of standard cells is 0.26 mW of
+leakage, 0.44 mW in the tree up to the engine gate and the ingress's gates,
+gates included, and 0.09 mW at the free-running flops. The SRAM views add
+1.29 mW of leakage at idle.
 
 Release 1.1
 -----------

@@ -47,3 +47,10 @@ signoff-r2: gds views-release r2-picture eco1
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-r2: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
+.PHONY: drc-windows
+drc-windows: $(BUILD_DIR)/9_final.def scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(ECO_DIE) \
+	  --notch $(shell sed -n 's/^DIEAREA ( 0 0 ) ( 0 [0-9]* ) ( \([0-9]*\) [0-9]* ) ( [0-9]* \([0-9]*\) ).*/\1e-3 \2e-3/p' $(BUILD_DIR)/9_final.def) \
+	  --report $(BUILD_DIR)/drc_windows.txt $(DRC_RUNS)

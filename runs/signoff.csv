@@ -39,3 +39,23 @@ pcc_eco1,setup_slack_ns,0.016638
 pcc_eco1,synth_cells,75139
 pcc_eco1,timed_endpoints,103933
 pcc_eco1,wire_length_um,664016
+pcc_r2,bench_cycles_per_block,47.75
+pcc_r2,bench_full_load_end_ns,5649.8
+pcc_r2,bench_full_load_start_ns,1766.5
+pcc_r2,bench_idle_end_ns,3133.9
+pcc_r2,bench_idle_start_ns,465.9
+pcc_r2,bench_partial_end_ns,5011.5
+pcc_r2,bench_partial_start_ns,405.2
+pcc_r2,cell_area_um2,13757.7
+pcc_r2,core_area_um2,46048.3
+pcc_r2,die_area_um2,46980.3
+pcc_r2,excepted_endpoints,340
+pcc_r2,exceptions,26
+pcc_r2,hold_slack_ns,0.004162
+pcc_r2,max_delays_ns,15.6667
+pcc_r2,period_ns,0.6667
+pcc_r2,power_mw,73.8794
+pcc_r2,setup_slack_ns,0.016898
+pcc_r2,synth_cells,73488
+pcc_r2,timed_endpoints,104017
+pcc_r2,wire_length_um,651801
