@@ -95,6 +95,12 @@ edge at idle.
      - 26
      - ``DROPPED`` and ``STATUS`` into ``reg_clk`` and the register reset
 
+The tree of ``clk`` is new. Its mean insertion delay at the registers is
+314.4 ps at SS and 188.0 ps at FF (latest 349.8 and 202.5 ps, skew 50.5 and
+25.6 ps), against 360.8 and 212.7 ps in releases 1.0 and 1.1; ``reg_clk``'s
+is 135.1 and 78.7 ps (metrics of R25's layout). Balance your tree to these
+figures, which the views under ``views_r2/`` carry.
+
 Each SRAM gate stands at its macro's clock pin, is fed from the net that
 drives the nearest leaf buffer of its clock, and is sized to ``ICGx4`` for the
 pin's 25 fF. ``make sram-clock`` gives each SRAM's clock arrival against the
