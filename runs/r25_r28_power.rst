@@ -229,3 +229,16 @@ release 1.1's. The floorplan now takes each pin's layer and shape from release
 ``place_pin`` widened the 0.069 um shapes by one grid unit. The final DEF's
 pins then equal R23's but for the placement status of the notch pins, and
 ``frozen`` passes.
+
+R26: the release bars
+---------------------
+
+``signoff run signoff/pcc_r2.toml --release`` in R25's clone, with the record
+that R25 wrote (committed in 43b891d), took 50 minutes 38 seconds. Nothing
+needed fixing::
+
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 285 s
+    PASS  drc          3 of 3 items passed, 2931 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pcc_r2: 31 passed; not applicable: antenna, levels, faults

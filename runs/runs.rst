@@ -376,6 +376,39 @@ standard-cell area in um2, fillers and taps left out.
      - 0 (sign-off routing and DRC)
      - 14,130
      - ``r21_r24_revision.rst``
+   * - C6
+     - b3a511b
+     - CI on a clean checkout, empty HOME, with release 2.0's RTL and both
+       releases built from their sources: passes in 9 min 14 s
+     - +11.3
+     - 0
+     - +3.7
+     - n/a
+     - 136
+     - 13,758
+     - ``r25_r28_power.rst``
+   * - R25
+     - 3c94ce8
+     - ``make signoff`` on a clean clone, recorded: SIGNOFF PASS ``pcc_r2``,
+       30 checks; only the six release 2.0 own checks ran
+     - +16.9 (sign-off), +11.3 (flow)
+     - 0
+     - +4.2 (sign-off), +3.7 (flow)
+     - n/a
+     - 0 (sign-off routing and DRC); 136 (router)
+     - 13,758
+     - ``r25_r28_power.rst``
+   * - R26
+     - 43b891d
+     - sign-off ``--release`` of ``pcc_r2`` on R25's layout with its record:
+       SIGNOFF PASS, 31 checks
+     - +16.9 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 13,758
+     - ``r25_r28_power.rst``
 
 Own measurements
 ----------------
