@@ -23,6 +23,12 @@ own gate, opened by a count step or the core reset. ``u_engine_gate`` in the
 top stops the pixel buffer, the engine and the coder; its enable and its hold
 count are on ``clk``.
 
+The bench's runs cover the new clocking as follows: ``idle`` and ``partial``
+wake the block from idle and let it wind down between blocks, ``dropped`` and
+``reset_core`` assert ``rst_n`` alone after traffic has drained, ``config``
+writes the configuration, a cache clear among it, at idle and in mid-traffic,
+and ``cache`` clears and sweeps the color cache between blocks.
+
 The locked bench passes unchanged at eight lanes and at four (95.32 cycles a
 block at four). Sign-off's bench, coverage (99.86% of lines, 99.56% of
 branches) and mutants (30 of 30, and 19 of 20 in control logic) pass on the
@@ -242,3 +248,56 @@ needed fixing::
     PASS  drc          3 of 3 items passed, 2931 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS pcc_r2: 31 passed; not applicable: antenna, levels, faults
+
+R27: the recorded run with every own check
+------------------------------------------
+
+``make signoff`` on a clean clone of d955037, which holds the fix of the list
+of own checks, took 92 minutes 3 seconds. The layout came out as R25's (final
+DEF sha256 a7108b02...), the sign-off verdict was R25's, and the record it
+wrote equals R25's, so ``runs/signoff.csv`` is unchanged::
+
+    PASS base: build/base/9_final.def is release 1.0's final DEF (sha256 457fa9df33a29ec9)
+    PASS eco1: build/eco1/9_final.def is release 1.1's final DEF (sha256 21f081b0912ad144)
+    SIGNOFF PASS pcc_r2: 30 passed; not applicable: antenna, levels, faults, record
+    check_route: PASS hold/fast: worst hold slack 3.7 ps at fast
+    Verdict: EQUIVALENT (exit 0) ... (equiv); NOT-EQUIVALENT (exit 1) (equiv-fault)
+    PASS fourstate: no control output unknown after each reset
+    PASS utilization: 57.5% of the L core (target 57%, within 3 points)
+    PASS clock-gating: 99.6% (at least 90%)
+    proof mutant105: PASS (equivalent as expected, 3 s)
+    PASS idle-activity: all 10 SRAM clock pins held still in the idle window
+    PASS idle-activity-fault: the always-enabled gate of sram u_coder.u_escape.g_bank[0].u_cache.u_macro failed the check
+    PASS lef-footprint: outline, pins, pin order and pin shapes equal (436 pins, size 221.94 x 211.68 um, outline of 6 points)
+    exit 0 after 5523 s
+
+Every own check passed, and each planted fault failed its check: the
+floorplan's and the routed layout's faults, the notch shape, the broken scan
+chain, the equivalence fault, the four-state faults, the metrics fault, the
+seven power faults, the view faults, the mutant proof's fault, the four caught
+bench plants (``no_hold`` passing as listed), the SRAM gate tied open and the
+moved pin shape. The pin table came out unchanged.
+
+R28: DRC draws on the final layout
+----------------------------------
+
+Sign-off's DRC deck checks 102 of the die's 506 windows (a grid of 23 x 22,
+9.650 x 9.622 um) a run. R28 ran the ``drc`` check alone on the final layout
+(the DEF of R25 and R27, sha256 a7108b02...) with seeds 201 to 215 and 217,
+two at a time at 4 threads each, each with its own output folder (15 to 19
+minutes each), beside the closure runs. Every draw passed. ``make
+drc-windows`` locates the windows that each run drew from the cuts in its
+clips, and does not count a clip that could lie in two free windows (six
+clips over five runs). Over the 16 draws and R25's own, 322 of the 506
+windows were drawn. Of the 184 never drawn, 76 lie wholly in the notch,
+outside the macro, and these 108 in the L are unchecked (column,row from the
+die's origin):
+
+0,0 0,5 0,7 0,8 0,12 0,14 0,15 0,16 0,17 0,18 0,20 0,21 1,13 1,14 1,15
+1,16 1,17 1,18 1,19 1,20 1,21 2,0 2,1 2,3 2,5 2,7 2,8 2,10 2,19 2,20 2,21
+3,0 3,2 3,3 3,4 3,7 3,8 3,10 3,16 3,17 3,18 3,19 4,0 4,1 4,2 4,3 4,4 4,5
+4,8 4,9 4,14 4,15 4,17 4,20 4,21 6,21 7,21 8,21 9,17 9,18 9,19 9,20 9,21
+10,20 11,18 11,19 11,20 11,21 12,18 12,20 12,21 13,20 14,7 14,13 14,14
+14,15 14,16 14,17 14,20 14,21 15,11 15,12 15,13 15,14 15,15 15,16 15,17
+15,18 15,19 15,20 15,21 16,0 18,1 19,0 19,1 19,2 20,1 20,2 21,0 21,7 22,0
+22,1 22,2 22,3 22,5 22,6 22,7 22,8

@@ -409,6 +409,29 @@ standard-cell area in um2, fillers and taps left out.
      - 0 (sign-off routing and DRC)
      - 13,758
      - ``r25_r28_power.rst``
+   * - R27
+     - d955037
+     - ``make signoff`` on a clean clone with every own check: SIGNOFF PASS
+       ``pcc_r2``, the same layout and record as R25, every own check and
+       planted fault as expected
+     - +16.9 (sign-off), +11.3 (flow)
+     - 0
+     - +4.2 (sign-off), +3.7 (flow)
+     - n/a
+     - 0 (sign-off routing and DRC); 136 (router)
+     - 13,758
+     - ``r25_r28_power.rst``
+   * - R28
+     - bdef081
+     - sign-off ``drc`` alone on the final layout, seeds 201 to 215 and 217:
+       every draw passes; 322 of 506 windows drawn with R25's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off DRC)
+     - 13,758
+     - ``r25_r28_power.rst``
 
 Own measurements
 ----------------
