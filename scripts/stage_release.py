@@ -11,6 +11,9 @@ from pathlib import Path
 # Parts of the project that every release builds and checks with
 COMMON = ["Makefile", "mk", "tools", "scripts", "tests", "tb", "model", "signoff/pending"]
 
+# The working release's own sources, under a release folder that holds only the files changed since
+PROJECT = ["rtl", "flow", "constraints", "design.json", "views"]
+
 
 def walk(root):
     root = Path(root)
@@ -22,10 +25,10 @@ def walk(root):
             yield path
 
 
-def plan(releases):
+def plan(releases, project=False):
     """Map each staged path to its source, each release over the one before"""
     files = {}
-    for part in COMMON:
+    for part in COMMON + (PROJECT if project else []):
         for path in walk(part):
             if part == "tools" and path.parts[1].startswith("release_"):
                 continue
@@ -60,6 +63,8 @@ def main():
     parser.add_argument("releases", nargs="+", help="release folders, each laid over the one before")
     parser.add_argument("--link", action="append", default=[],
                         help="build folder that the tree reaches under the same path")
+    parser.add_argument("--project", action="store_true",
+                        help="start from the working release's RTL, flow, constraints, design file and views")
     args = parser.parse_args()
     releases = args.releases
     for release in releases:
@@ -69,7 +74,7 @@ def main():
     # Write each file whose content differs, with the current time
     # Unchanged files keep their dates, so the flow in the tree rebuilds by content, not by checkout.
     tree = Path(args.tree)
-    files = plan(releases)
+    files = plan(releases, args.project)
     written = 0
     for staged in sorted(files):
         source = files[staged]
@@ -110,7 +115,8 @@ def main():
         target.symlink_to(pointer)
 
     (tree / "build").mkdir(parents=True, exist_ok=True)
-    print(f"stage: {tree} from {' over '.join(reversed(releases))}: {len(files)} files, {written} written, "
+    layers = list(reversed(releases)) + (["the working release"] if args.project else [])
+    print(f"stage: {tree} from {' over '.join(layers)}: {len(files)} files, {written} written, "
           f"{removed} removed")
 
 

@@ -1,11 +1,11 @@
 include = "signoff/pcc_r2.limits.toml"
-design = "design.json"
+design = "release_2_0/design.json"
 
 # Release 2.0: the power recovery, laid out afresh from its RTL in release 1.1's floorplan
-# The layout is the full flow (make final), its reference netlist the same synthesis, and the start of
-# [frozen] is release 1.1's final layout (make eco1).
+# The layout is the full flow built from release 2.0's own sources (make r2), its reference netlist the
+# same synthesis, and the start of [frozen] is release 1.1's final layout (make eco1).
 [vars]
-layout = "build/pcc"
+layout = "build/r2"
 parent = "build/eco1"
 
 [files]
@@ -21,7 +21,7 @@ reason = "release 2.0 replaces release 1.1 in its parent with the same abstract 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["release_2_0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,49 @@
+# Release 3.0: the speed grade at 1.65 GHz
+
+# Setup paths of the core clock by class, at SS in func mode, on one stage of a layout
+# PATHS_STAGE is the placed (4_repair_timing, ideal clocks, estimated wires) or the final layout (9_final,
+# propagated clocks, extracted wires).
+PATHS_STAGE ?= 4_repair_timing
+.PHONY: path-classes
+path-classes: $(BUILD_DIR)/$(PATHS_STAGE).odb scripts/path_classes.tcl
+	PATHS_CORNER=SS PATHS_DEF=$(BUILD_DIR)/$(PATHS_STAGE).def PATHS_SDC=$(SDC_FUNC) \
+	  PATHS_SPEF=$(if $(filter 9_final,$(PATHS_STAGE)),$(BUILD_DIR)/9_final.spef) \
+	  PATHS_CLOCKS=$(if $(filter 4_repair_timing 3_resize 2_global_place,$(PATHS_STAGE)),ideal,propagated) \
+	  PATHS_REPORT=$(BUILD_DIR)/paths_$(PATHS_STAGE).txt \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/path_classes.tcl > $(BUILD_DIR)/paths_$(PATHS_STAGE).log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/paths_$(PATHS_STAGE).log; exit 1; }
+	@cat $(BUILD_DIR)/paths_$(PATHS_STAGE).txt
+
+# Release 2.0 from its own sources
+# release_2_0/ holds release 2.0's version of every RTL, flow, constraint, design and synthesis file that
+# release 3.0 changes. Its tree is the working release's sources with release_2_0/ laid over them, and the
+# project's make files, scripts and benches. It builds into R2_DIR and is held to the digest of R25's
+# final DEF.
+R2_DIR ?= build/r2
+R2_DIGEST := release_2_0/final_def.sha256
+TREE_2_0 := build/src_2_0
+R2_MAKE = $(MAKE) --no-print-directory -C $(TREE_2_0) BUILD_DIR=$(R2_DIR) SYNTH_DIR=$(R2_DIR)/synth \
+  RTL_FILES="$(call tree_rtl,$(TREE_2_0))"
+
+.PHONY: stage-2.0 r2 r2-check r2-gds r2-views
+stage-2.0:
+	@$(STAGE) $(TREE_2_0) release_2_0 --project --link $(R2_DIR)
+
+# Build release 2.0 in its tree unless its folder already holds it
+r2: stage-2.0
+	@if [ -f $(R2_DIR)/9_final.odb ] && (cd $(R2_DIR) && sha256sum --quiet -c $(CURDIR)/$(R2_DIGEST) 2>/dev/null); then \
+	  echo "r2: $(R2_DIR) holds release 2.0"; \
+	else \
+	  $(R2_MAKE) final; \
+	fi
+	@$(MAKE) --no-print-directory r2-check
+
+r2-check:
+	$(call digest_check,$(R2_DIR),$(R2_DIGEST),r2,2.0)
+
+r2-gds: r2
+	$(R2_MAKE) -o $(R2_DIR)/9_final.odb gds
+
+# Release 2.0's views, which pcc_r2 holds to views_r2/
+r2-views: r2-gds
+	$(R2_MAKE) -o $(R2_DIR)/9_final.odb -o $(R2_DIR)/9_final.gds views-release
