@@ -44,8 +44,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.6667,
-   "target_ns": 0.6667
+   "period_ns": 0.6061,
+   "target_ns": 0.6061
   },
   {
    "port": "reg_clk",

@@ -1,7 +1,7 @@
 # Lovell-PCC functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 666.7 [get_ports clk]
+create_clock -name clk -period 606.1 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,7 +60,7 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers of their own clock. The bound keeps the
 # wire from the pin to the first stage within one period of that clock, and hold does not apply.
-set_max_delay 666.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 606.1 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
@@ -92,10 +92,10 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Every path between the two clocks ends in a two-flop synchronizer or in the configuration holding
 # register, which the core loads only after the synchronized request has arrived, at least two clk cycles
 # after the data settled. One clk period bounds the skew between the bits of a word, and hold does not apply.
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 606.1 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The status bits and the Gray-coded DROPPED count enter reg_clk through two-flop synchronizers. One clk
 # period keeps the Gray bits within one count of each other, and hold does not apply.
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 606.1 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
