@@ -127,3 +127,6 @@ foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp
 # and has read hold some 6 ps worse than the flow's estimate on blocks of this kit.
 set setup_margin 0
 set hold_margin 10
+
+# Hold is repaired once more after detailed routing, on extracted wires, to this margin at FF (flow/detailed_route.tcl)
+set post_route_hold_margin 10
