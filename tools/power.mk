@@ -11,6 +11,8 @@ POWER_SDC = constraints/func.sdc
 POWER_RUNS = idle partial workload
 POWER_SEED ?= 1
 POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The bench's clk period, as the design file gives it for the release (the bench's own default is 1.5 GHz)
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Window of steady operation, in core clock cycles from each run's start marker
 # 3888 cycles is 81 blocks at full load and 27 at one block in three, and fits inside the idle stretch.
@@ -45,7 +47,8 @@ POWER_CELL_MODELS = $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPL
 # The specify blocks are dropped, so the clock tree has no delay. Every flop output gets 50 ps, or a flop
 # behind fewer tree stages would change before its neighbour has sampled it. The flops start at one:
 # from X most datapath nets stay unknown through the idle window and would count as static.
-POWER_SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4 --seed $(POWER_SEED) -initreg 1 --top pcc_tb
+POWER_SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4 --seed $(POWER_SEED) -initreg 1 --top pcc_tb \
+  +period_ns=$(POWER_PERIOD_NS)
 POWER_ANALYSIS = laypnr -threads 4 -no_splash -exit
 
 # Time each step into a file beside its results
