@@ -165,9 +165,9 @@ layout-script:
 
 # Sign-off
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/pcc_r2.toml
+SIGNOFF_CONFIG := signoff/pcc_r3.toml
 SIGNOFF_JOBS ?= 4
-# The working flow is release 2.0, judged by level pcc_r2 on this build folder
+# The working flow is release 3.0, judged by level pcc_r3 on this build folder
 SIGNOFF_WORKING = -D layout=$(BUILD_DIR)
 CI_DIR ?= build/ci
 
@@ -177,12 +177,12 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
-# Whole sign-off of the working flow: release 2.0's recorded run (mk/r2.mk)
+# Whole sign-off of the working flow: release 3.0's recorded run (mk/r3.mk)
 # OWN_CHECKS lists the project's own checks of a layout, each with its planted faults.
 OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-faults check-notch check-notch-fault \
   scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault bench-lanes4 metrics metrics-fault \
   power power-faults views-faults proof-mutant105 proof-mutant105-fault pin-table
-signoff: signoff-r2
+signoff: signoff-r3
 
 # Continuous integration
 # The function checks run beside the layout flow, and the layout's own checks follow it.
@@ -194,8 +194,8 @@ ci-function: signoff-function
 	$(MAKE) fourstate fourstate-fault bench-lanes4 bench-plants
 
 ci:
-	$(MAKE) -j3 ci-function ci-layout ci-eco
-	@echo "ci: function, layout, metal revision, equivalence and early sign-off checks passed"
+	$(MAKE) -j4 ci-function ci-layout ci-eco r2
+	@echo "ci: function, layout, metal revision, release 2.0's digest, equivalence and early sign-off checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

@@ -1,4 +1,4 @@
-# Release 2.0: the full flow on the changed RTL in release 1.1's floorplan
+# Checks of a laid-out release, first written for release 2.0, and release 2.0's sign-off on its own build
 
 R2_SIGNOFF_CONFIG := signoff/pcc_r2.toml
 
@@ -12,41 +12,36 @@ $(SRAM_CLOCK_REPORTS): $(BUILD_DIR)/sram_clock_%.txt: $(BUILD_DIR)/9_final.odb s
 	  SRAM_REPORT=$@ $(LAYOUT) -log $(BUILD_DIR)/sram_clock_$*.log scripts/sram_clock.tcl > /dev/null
 	@grep -v '^#' $@
 
-# The abstract of release 2.0 against release 1.1's committed one: outline, pins, pin order and pin shapes
-R2_LEF ?= $(BUILD_DIR)/views/release/pcc.lef
-PARENT_LEF := views/pcc.lef
+# The abstract of the working release against the committed abstract of release 2.0, which equals release
+# 1.1's: outline, pins, pin order and pin shapes
+FOOTPRINT_LEF ?= $(BUILD_DIR)/views/release/pcc.lef
+PARENT_LEF := views_r2/pcc.lef
 .PHONY: lef-footprint lef-footprint-fault
-lef-footprint: $(R2_LEF) scripts/lef_footprint.py
-	python3 scripts/lef_footprint.py $(PARENT_LEF) $(R2_LEF)
+lef-footprint: $(FOOTPRINT_LEF) scripts/lef_footprint.py
+	python3 scripts/lef_footprint.py $(PARENT_LEF) $(FOOTPRINT_LEF)
 
 # Move the first pin shape of the copy by one track, which must fail the comparison
-lef-footprint-fault: $(R2_LEF) scripts/lef_footprint.py
-	awk '!done && /^ +RECT / { $$2 = $$2 + 0.1; $$4 = $$4 + 0.1; done = 1 } 1' $(R2_LEF) > $(BUILD_DIR)/lef_moved.lef
+lef-footprint-fault: $(FOOTPRINT_LEF) scripts/lef_footprint.py
+	awk '!done && /^ +RECT / { $$2 = $$2 + 0.1; $$4 = $$4 + 0.1; done = 1 } 1' $(FOOTPRINT_LEF) > $(BUILD_DIR)/lef_moved.lef
 	! python3 scripts/lef_footprint.py $(PARENT_LEF) $(BUILD_DIR)/lef_moved.lef
 	@echo "lef-footprint-fault: the moved pin shape failed the comparison"
 
 # Pictures of the final layout with the SRAM clock gates and the engine gate marked
-R2_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def PICTURE_MARK_CELLS=$(BUILD_DIR)/clock_gates.txt \
+GATE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_final.def PICTURE_MARK_CELLS=$(BUILD_DIR)/clock_gates.txt \
   PICTURE_MARK_RING=6 \
   openroad -no_splash -exit scripts/picture.tcl
-.PHONY: r2-picture
-r2-picture: $(BUILD_DIR)/9_final.odb scripts/picture.tcl
+.PHONY: gate-picture
+gate-picture: $(BUILD_DIR)/9_final.odb scripts/picture.tcl
 	printf '%s\n' '*u_macro_gate*' '*u_engine_gate*' > $(BUILD_DIR)/clock_gates.txt
-	PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=560 $(R2_PICTURE)
-	PICTURE_PNG=$(abspath $(BUILD_DIR))/layout_gates.png PICTURE_WIDTH=1600 $(R2_PICTURE)
+	PICTURE_PNG=$(abspath $(BUILD_DIR))/layout.png PICTURE_WIDTH=560 $(GATE_PICTURE)
+	PICTURE_PNG=$(abspath $(BUILD_DIR))/layout_gates.png PICTURE_WIDTH=1600 $(GATE_PICTURE)
 
-# Release 2.0 from a clean checkout: the layout and its views, release 1.1's layout that frozen starts from,
-# the whole sign-off of pcc_r2 with its record, and the project's own checks on the layout
-# OWN_CHECKS is set in the Makefile after this file is read, so the list is expanded when used.
-R2_OWN_CHECKS = $(OWN_CHECKS) idle-activity idle-activity-fault bench-plants sram-clock lef-footprint lef-footprint-fault
+# Release 2.0's sign-off on its own build (make r2), with its committed views and release 1.1's layout that
+# its frozen starts from
+# Its recorded run with the project's own checks is R25 and R27; the final DEF is held to theirs.
 .PHONY: signoff-r2
-signoff-r2: gds views-release r2-picture eco1
-	status=0; \
-	$(SIGNOFF) run $(R2_SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(R2_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff-r2: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+signoff-r2: r2-views eco1
+	$(SIGNOFF) run $(R2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_r2
 
 # Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
 .PHONY: drc-windows

@@ -47,3 +47,23 @@ r2-gds: r2
 # Release 2.0's views, which pcc_r2 holds to views_r2/
 r2-views: r2-gds
 	$(R2_MAKE) -o $(R2_DIR)/9_final.odb -o $(R2_DIR)/9_final.gds views-release
+
+# Release 3.0 from a clean checkout: the layout, its views and pictures, releases 1.0, 1.1 and 2.0 rebuilt from
+# their sources and held to their digests (2.0's layout is where frozen starts), the whole sign-off of pcc_r3
+# with its record, and the project's own checks on the layout, each with its planted faults
+# OWN_CHECKS is set in the Makefile after this file is read, so the list is expanded when used.
+R3_SIGNOFF_CONFIG := signoff/pcc_r3.toml
+R3_OWN_CHECKS = $(OWN_CHECKS) idle-activity idle-activity-fault bench-plants sram-clock lef-footprint lef-footprint-fault \
+  base-check eco1-check r2-check
+.PHONY: signoff-r3 path-classes-final
+signoff-r3: gds views-release gate-picture eco1 r2
+	status=0; \
+	$(SIGNOFF) run $(R3_SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(R3_OWN_CHECKS) path-classes-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff-r3: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Classes of the final layout's setup paths, for the run record
+path-classes-final:
+	$(MAKE) --no-print-directory PATHS_STAGE=9_final path-classes
