@@ -343,3 +343,77 @@ reference model of release 1.1 unchanged.
        committed digests.
      - ``make base`` and ``make eco1`` with their digest checks, in CI and in
        R25; ``pcc_eco1``'s equivalence against release 1.1's synthesis.
+
+Release 3.0 review
+------------------
+
+These findings were raised on the plan for the speed grade at 1.65 GHz,
+against the released RTL, constraints, flow and run records of release 2.0.
+The plan was to change the RTL class by class after a trial of release 2.0's
+RTL at 606.1 ps. The trial (R29) found no failing path in any class, placed or
+routed, so release 3.0 keeps release 2.0's RTL, and the findings that were
+about planned RTL changes are covered by keeping the logic that they protect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - Each SRAM gate hangs above its nearest leaf, so the macro is clocked
+       before the registers that drive its address, data and enable; input
+       setup was expected near -44 ps at 606.1 ps, and a later macro clock
+       costs input hold at FF.
+     - The SRAM inputs are the class with the least margin but do not fail:
+       +2.8 ps in the flow and +7.9 ps in sign-off for output FIFO bank 0 in
+       R29, input hold at FF 18.6 ps or more. A later SRAM clock (R30) moved
+       that macro's margin to its read path into the port registers (-3.5 ps)
+       and was taken out. The inputs still come from registers through two or
+       three gates, as in release 2.0; no stage was added.
+     - Sign-off's ``slack`` and ``make sram-clock`` (input setup at SS, input
+       hold at FF) in R29 and in the recorded run of release 3.0.
+   * - SR-2
+     - high
+     - Registering ``syn_ready`` before any fan-out sends a word twice, or
+       halves the peak rate.
+     - ``syn_ready`` keeps selecting the port and queue registers and the
+       FIFO's read bookkeeping in the cycle a word is taken, within the 286 ps
+       left inside (*Lovell-PCC interface*, section Clock rate and port
+       timing). No load takes a registered copy.
+     - ``workload`` (``syn_ready`` held high through back-to-back words, each
+       word checked once by the scoreboard) and ``backpressure``; sign-off's
+       ``slack`` on the ``syn_*`` ports.
+   * - SR-3
+     - medium
+     - Taking the AND with the synchronized reset off ``pix_ready`` and
+       ``syn_valid`` makes both fall a cycle late, and in that cycle a beat
+       is accepted as the ingress clears and a word is offered by a coder in
+       reset.
+     - Both outputs keep the AND with the synchronized core reset, as in
+       release 2.0, timed within the port budgets.
+     - ``reset_core`` (``rst_n`` alone in mid-traffic) and ``reset_both``;
+       sign-off's ``slack`` on ``pix_ready`` and ``syn_valid``.
+   * - SR-4
+     - high
+     - An engine gate enable computed a cycle ahead into one register opens
+       the gate one edge after ``beat_valid``, so row 0 of the first block
+       after idle is lost.
+     - The engine gate's enable is release 2.0's: ``beat_valid`` and the
+       other terms join it through gates after their registers, and its
+       setup at 606.1 ps passes (clock-gate enables +51.2 ps in R29).
+     - ``idle`` and ``partial`` (the first block after each idle period);
+       ``make bench-plants`` and ``make idle-activity`` with their faults.
+   * - SR-5
+     - medium
+     - The outline is fixed at 57.5% utilization, leaving about 950 um2 within
+       the project's bound, against some 615 um2 of planned stages before
+       repair and 1,900 um2 for a reciprocal divider.
+     - No RTL stage is added. The trial gives each class's logic area as the
+       estimate of a change to it. The layout's growth is repair and the
+       post-route hold repair: 58.4% of the L core in the flow.
+     - R29 (class areas); the utilization of the recorded run.

@@ -25,7 +25,7 @@ register port is synchronous to ``reg_clk``. The two clocks are unrelated.
      - in
      - 1
      -
-     - Core clock, 1.5 GHz
+     - Core clock, 1.65 GHz (release 3.0; 1.5 GHz up to release 2.0)
    * - ``rst_n``
      - in
      - 1
@@ -589,6 +589,62 @@ reset acts on every register of the engine and the coder also when it comes at
 idle, and the color-cache sweep after it keeps the gate open. ``rst_n`` alone
 still clears ``DROPPED``. A register reset (``reg_rst_n``) touches only the
 register file, as before.
+
+Clock rate and port timing
+--------------------------
+
+Release 3.0 is a speed grade of release 2.0: ``clk`` runs at up to 1.65 GHz
+(606.1 ps) at SS, 0.63 V, 100 C, against 1.5 GHz (666.7 ps) in releases 1.0 to
+2.0. Its function, handshakes, register map (``REVISION`` included), clock
+gating and every latency in cycles are release 2.0's. Release 3.0 adds no
+cycle anywhere: not from a block's last beat to its first syntax word, not in
+any SRAM access, and not at wake-up from idle. A block still takes 48 cycles
+at most at eight lanes, so the block codes 2.2 Gpixel/s at 1.65 GHz. The
+refinement loop keeps its 8 cycles from a pass's last beat to the updated
+palette at the lanes.
+
+The port budgets are unchanged. Each counts from the mean clock arrival at the
+registers behind the ports, and is the time that you may spend outside the
+macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Left inside at 1.65 GHz
+   * - ``pix_*`` inputs, ``pix_ready``
+     - ``clk``
+     - 270 ps
+     - 316 ps (606.1 ps less 270 ps and 20 ps of setup uncertainty)
+   * - ``syn_*`` outputs, ``syn_ready``
+     - ``clk``
+     - 300 ps
+     - 286 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.48 ns
+
+Every port enters or leaves the block at a register, with three pieces of
+logic between pin and register, as in release 2.0, each timed within the
+budgets above:
+
+- ``syn_ready`` selects, in the cycle in which a word is taken, between two
+  next states prepared for the port registers (``syn_data``, ``syn_first``,
+  ``syn_last`` and the valid bit behind ``syn_valid``), the one-word queue
+  behind them and the output FIFO's read bookkeeping (the words held, the
+  count of words downstream, the end-of-block flags). Registering it would
+  send a word twice: a word taken at edge k would still be offered at edge
+  k+1.
+- ``pix_ready`` and ``syn_valid`` are each the AND of a register with the
+  synchronized core reset, so that both fall within two ``clk`` cycles of
+  ``rst_n`` falling (section Resets).
+- ``pix_valid`` meets ``pix_ready`` in one AND gate, whose output is the beat
+  register's valid bit and the enable of the clock gate of the beat registers,
+  which take ``pix_data``, ``pix_first``, ``pix_col``, ``pix_top`` and
+  ``pix_tile_start`` at the pins.
 
 Scan test
 ---------
