@@ -19,16 +19,46 @@ if {$post_route_hold_margin eq ""} {
     # Repair hold again on the extracted wires
     # Hold is repaired to hold_margin on wires estimated from the global routes, and the short shift and
     # capture paths into gated registers then read up to 6 ps worse once routed and extracted. The routed
-    # layout is saved, its parasitics read at both corners, and hold repaired to post_route_hold_margin.
-    # Only the new buffers are placed: every other cell is locked, and only the nets whose pins changed lose
-    # their wires before the router routes them again.
+    # layout is saved, its parasitics read at both corners, and every register or macro input whose hold
+    # slack at FF is under post_route_hold_margin gets one buffer of its own at the pin, unless its setup
+    # slack at SS is under post_route_setup_guard. The timer's own repair was tried here first: it added
+    # some 1,500 buffers for 28 such endpoints, away from their paths. Only the new buffers are placed: every
+    # other cell is locked, and only the nets whose pins changed lose their wires before the router routes
+    # them again.
     save_stage 8_0_routed extracted
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $post_route_hold_margin
+    set inserted 0
+    set skipped {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [find_timing_paths -path_delay min -corner fast -slack_max $post_route_hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        set count 0
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            set name [get_full_name $pin]
+            if {[$pin is_top_level_port] || [dict exists $skipped $name]} continue
+            set setup [find_timing_paths -to $pin -path_delay max -corner slow]
+            if {[llength $setup] && [get_property [lindex $setup 0] slack] < $post_route_setup_guard} {
+                dict set skipped $name [get_property $end slack]
+                continue
+            }
+            incr inserted
+            incr count
+            insert_buffer -load_pins [list $pin] -buffer_cell $post_route_hold_buffer \
+                -buffer_name post_route_hold_$inserted -net_name post_route_hold_net_$inserted
+        }
+        puts [format "post-route hold repair, round %d: %d endpoints under %.1f ps at FF, %d buffered" \
+            $round [llength $ends] $post_route_hold_margin $count]
+        if {!$count} break
+    }
+    dict for {name slack} $skipped {
+        puts [format "post-route hold repair: %s left at %.1f ps, its setup slack under %.1f ps" $name $slack \
+            $post_route_setup_guard]
+    }
 
     set added {}
     set locked {}

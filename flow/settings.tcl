@@ -128,5 +128,8 @@ foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp
 set setup_margin 0
 set hold_margin 10
 
-# Hold is repaired once more after detailed routing, on extracted wires, to this margin at FF (flow/detailed_route.tcl)
+# Hold is repaired once more after detailed routing, on extracted wires, to this margin at FF, by one buffer at
+# each short endpoint whose setup slack at SS is at least the guard (flow/detailed_route.tcl)
 set post_route_hold_margin 10
+set post_route_setup_guard 30
+set post_route_hold_buffer BUFx2_ASAP7_75t_R
