@@ -36,8 +36,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # Count the port delays from the clock edge at the clock port
 # The block's own constraints count them from the clock's mean arrival at its registers, through the
 # register nearest that mean. On the final layout at SS these were:
-#   clk: mean 332.169 ps; u_engine.store.column_valid[86]$_SDFFE_PP0P_/CLK, 305.688 ps early and 358.651 ps late
-#   reg_clk: mean 113.227 ps; u_regfile.reg_rdata[27]$_DFF_P_/CLK, 102.698 ps early and 123.415 ps late
+#   clk: mean 332.157 ps; u_engine.store.column_valid[108]$_SDFFE_PP0P_/CLK, 305.679 ps early and 358.634 ps late
+#   reg_clk: mean 113.224 ps; u_regfile.reg_rdata[27]$_DFF_P_/CLK, 102.695 ps early and 123.411 ps late
 # Each -max figure below adds that register's late arrival to an input's budget, or takes it off an
 # output's, and each -min figure its early arrival. The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
@@ -48,19 +48,19 @@ set_propagated_clock [all_clocks]
 # shows the last flop of its chain.
 set core_inputs [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] pix_valid pix_data[*] pix_first pix_col[*] pix_top pix_tile_start syn_ready}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] pix_ready syn_valid syn_data[*] syn_first syn_last}]
-set_input_delay -clock clk -max 4358.651 $core_inputs
-set_input_delay -clock clk -min 305.688 $core_inputs
-set_output_delay -clock clk -max 3641.349 $core_outputs
-set_output_delay -clock clk -min -305.688 $core_outputs
+set_input_delay -clock clk -max 4358.634 $core_inputs
+set_input_delay -clock clk -min 305.679 $core_inputs
+set_output_delay -clock clk -max 3641.366 $core_outputs
+set_output_delay -clock clk -min -305.679 $core_outputs
 
 # Ports of the reg_clk domain
 # reg_rst_n reaches the register file through the bypass and is timed as data, hold included.
 set register_inputs [get_ports {reg_rst_n scan_in[16] reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {scan_out[16] reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 4123.415 $register_inputs
-set_input_delay -clock reg_clk -min 102.698 $register_inputs
-set_output_delay -clock reg_clk -max 3876.585 $register_outputs
-set_output_delay -clock reg_clk -min -102.698 $register_outputs
+set_input_delay -clock reg_clk -max 4123.411 $register_inputs
+set_input_delay -clock reg_clk -min 102.695 $register_inputs
+set_output_delay -clock reg_clk -max 3876.589 $register_outputs
+set_output_delay -clock reg_clk -min -102.695 $register_outputs
 
 # Crossings between clk and reg_clk
 # The tester pulses clk and reg_clk in separate tester cycles of a capture, never both in one, so no

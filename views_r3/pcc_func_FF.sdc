@@ -35,33 +35,33 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # Count the port delays from the clock edge at the clock port
 # The block's own constraints count them from the clock's mean arrival at its registers, through the
 # register nearest that mean. On the final layout at FF these were:
-#   clk: mean 198.851 ps; u_engine.g_lane[3].lane.g_unit[5].unit.entry_copy[12]$_DFF_P_/CLK, 183.207 ps early and 214.496 ps late
-#   reg_clk: mean 64.190 ps; u_regfile.reg_rdata[29]$_DFF_P_/CLK, 58.559 ps early and 69.824 ps late
+#   clk: mean 198.845 ps; u_coder.u_mapper.apply_valid$_SDFF_PP0_/CLK, 184.129 ps early and 213.561 ps late
+#   reg_clk: mean 64.189 ps; u_regfile.reg_rdata[29]$_DFF_P_/CLK, 58.558 ps early and 69.822 ps late
 # Each -max figure below adds that register's late arrival to an input's budget, or takes it off an
 # output's, and each -min figure its early arrival. The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
 # Pixel stream
 set pixel_inputs [get_ports {pix_valid pix_data[*] pix_first pix_col[*] pix_top pix_tile_start}]
-set_input_delay -clock clk -max 484.496 $pixel_inputs
-set_input_delay -clock clk -min 183.207 $pixel_inputs
-set_output_delay -clock clk -max 55.504 [get_ports pix_ready]
-set_output_delay -clock clk -min -183.207 [get_ports pix_ready]
+set_input_delay -clock clk -max 483.561 $pixel_inputs
+set_input_delay -clock clk -min 184.129 $pixel_inputs
+set_output_delay -clock clk -max 56.439 [get_ports pix_ready]
+set_output_delay -clock clk -min -184.129 [get_ports pix_ready]
 
 # Syntax stream
 set syntax_outputs [get_ports {syn_valid syn_data[*] syn_first syn_last}]
-set_output_delay -clock clk -max 85.504 $syntax_outputs
-set_output_delay -clock clk -min -183.207 $syntax_outputs
-set_input_delay -clock clk -max 514.496 [get_ports syn_ready]
-set_input_delay -clock clk -min 183.207 [get_ports syn_ready]
+set_output_delay -clock clk -max 86.439 $syntax_outputs
+set_output_delay -clock clk -min -184.129 $syntax_outputs
+set_input_delay -clock clk -max 513.561 [get_ports syn_ready]
+set_input_delay -clock clk -min 184.129 [get_ports syn_ready]
 
 # Register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 2569.824 $register_inputs
-set_input_delay -clock reg_clk -min 58.559 $register_inputs
-set_output_delay -clock reg_clk -max 2430.176 $register_outputs
-set_output_delay -clock reg_clk -min -58.559 $register_outputs
+set_input_delay -clock reg_clk -max 2569.822 $register_inputs
+set_input_delay -clock reg_clk -min 58.558 $register_inputs
+set_output_delay -clock reg_clk -max 2430.178 $register_outputs
+set_output_delay -clock reg_clk -min -58.558 $register_outputs
 
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers of their own clock. The bound keeps the
@@ -76,14 +76,14 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # 0, so scan_in reaches no register here. The ports keep the delays of shift mode.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 4214.496 $core_scan_inputs
-set_input_delay -clock clk -min 183.207 $core_scan_inputs
-set_output_delay -clock clk -max 3785.504 $core_scan_outputs
-set_output_delay -clock clk -min -183.207 $core_scan_outputs
-set_input_delay -clock reg_clk -max 4069.824 [get_ports {scan_in[16]}]
-set_input_delay -clock reg_clk -min 58.559 [get_ports {scan_in[16]}]
-set_output_delay -clock reg_clk -max 3930.176 [get_ports {scan_out[16]}]
-set_output_delay -clock reg_clk -min -58.559 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 4213.561 $core_scan_inputs
+set_input_delay -clock clk -min 184.129 $core_scan_inputs
+set_output_delay -clock clk -max 3786.439 $core_scan_outputs
+set_output_delay -clock clk -min -184.129 $core_scan_outputs
+set_input_delay -clock reg_clk -max 4069.822 [get_ports {scan_in[16]}]
+set_input_delay -clock reg_clk -min 58.558 [get_ports {scan_in[16]}]
+set_output_delay -clock reg_clk -max 3930.178 [get_ports {scan_out[16]}]
+set_output_delay -clock reg_clk -min -58.558 [get_ports {scan_out[16]}]
 
 # The first flop of each chain has scan_in on its scan input, which the mux passes only while scan_en
 # is 1. With scan_en at 0 the equivalence proof of the final netlist against the RTL, whose scan_in drives

@@ -36,8 +36,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # Count the port delays from the clock edge at the clock port
 # The block's own constraints count them from the clock's mean arrival at its registers, through the
 # register nearest that mean. On the final layout at SS these were:
-#   clk: mean 332.256 ps; u_config_core.u_request_sync.first_stage$_SDFF_PP0_/CLK, 312.245 ps early and 352.576 ps late
-#   reg_clk: mean 112.727 ps; u_regfile.u_status_sync.first_stage[2]$_SDFF_PP0_/CLK, 104.854 ps early and 120.523 ps late
+#   clk: mean 332.255 ps; u_config_core.u_request_sync.first_stage$_SDFF_PP0_/CLK, 312.244 ps early and 352.575 ps late
+#   reg_clk: mean 112.724 ps; u_regfile.u_status_sync.first_stage[2]$_SDFF_PP0_/CLK, 104.848 ps early and 120.516 ps late
 # Each -max figure below adds that register's late arrival to an input's budget, or takes it off an
 # output's, and each -min figure its early arrival. The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
@@ -47,19 +47,19 @@ set_propagated_clock [all_clocks]
 # bypass, so it is timed as a data input here.
 set core_inputs [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] pix_valid pix_data[*] pix_first pix_col[*] pix_top pix_tile_start syn_ready}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] pix_ready syn_valid syn_data[*] syn_first syn_last}]
-set_input_delay -clock clk -max 4352.576 $core_inputs
-set_input_delay -clock clk -min 312.245 $core_inputs
-set_output_delay -clock clk -max 3647.424 $core_outputs
-set_output_delay -clock clk -min -312.245 $core_outputs
+set_input_delay -clock clk -max 4352.575 $core_inputs
+set_input_delay -clock clk -min 312.244 $core_inputs
+set_output_delay -clock clk -max 3647.425 $core_outputs
+set_output_delay -clock clk -min -312.244 $core_outputs
 
 # Ports of the reg_clk domain
 # Chain 16 and the register port shift on reg_clk, and reg_rst_n reaches the register file through the bypass.
 set register_inputs [get_ports {reg_rst_n scan_in[16] reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {scan_out[16] reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 4120.523 $register_inputs
-set_input_delay -clock reg_clk -min 104.854 $register_inputs
-set_output_delay -clock reg_clk -max 3879.477 $register_outputs
-set_output_delay -clock reg_clk -min -104.854 $register_outputs
+set_input_delay -clock reg_clk -max 4120.516 $register_inputs
+set_input_delay -clock reg_clk -min 104.848 $register_inputs
+set_output_delay -clock reg_clk -max 3879.484 $register_outputs
+set_output_delay -clock reg_clk -min -104.848 $register_outputs
 
 # Crossings between clk and reg_clk
 # Shift moves data along chains of one clock only. What still crosses are the functional paths into the
