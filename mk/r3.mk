@@ -18,16 +18,20 @@ path-classes: $(BUILD_DIR)/$(PATHS_STAGE).odb scripts/path_classes.tcl
 # release_2_0/ holds release 2.0's version of every RTL, flow, constraint, design and synthesis file that
 # release 3.0 changes. Its tree is the working release's sources with release_2_0/ laid over them, and the
 # project's make files, scripts and benches. It builds into R2_DIR and is held to the digest of R25's
-# final DEF.
+# final DEF. Inside the tree the folder keeps release 2.0's own name, build/pcc, which its views write into
+# their headers, so that they equal the views committed under views_r2/.
 R2_DIR ?= build/r2
 R2_DIGEST := release_2_0/final_def.sha256
 TREE_2_0 := build/src_2_0
-R2_MAKE = $(MAKE) --no-print-directory -C $(TREE_2_0) BUILD_DIR=$(R2_DIR) SYNTH_DIR=$(R2_DIR)/synth \
+R2_TREE_DIR := build/pcc
+R2_MAKE = $(MAKE) --no-print-directory -C $(TREE_2_0) BUILD_DIR=$(R2_TREE_DIR) SYNTH_DIR=$(R2_TREE_DIR)/synth \
   RTL_FILES="$(call tree_rtl,$(TREE_2_0))"
 
 .PHONY: stage-2.0 r2 r2-check r2-gds r2-views
 stage-2.0:
-	@$(STAGE) $(TREE_2_0) release_2_0 --project --link $(R2_DIR)
+	@$(STAGE) $(TREE_2_0) release_2_0 --project
+	@mkdir -p $(R2_DIR) $(dir $(TREE_2_0)/$(R2_TREE_DIR))
+	@ln -sfn $$(realpath --relative-to=$(dir $(TREE_2_0)/$(R2_TREE_DIR)) $(R2_DIR)) $(TREE_2_0)/$(R2_TREE_DIR)
 
 # Build release 2.0 in its tree unless its folder already holds it
 r2: stage-2.0
@@ -42,11 +46,11 @@ r2-check:
 	$(call digest_check,$(R2_DIR),$(R2_DIGEST),r2,2.0)
 
 r2-gds: r2
-	$(R2_MAKE) -o $(R2_DIR)/9_final.odb gds
+	$(R2_MAKE) -o $(R2_TREE_DIR)/9_final.odb gds
 
 # Release 2.0's views, which pcc_r2 holds to views_r2/
 r2-views: r2-gds
-	$(R2_MAKE) -o $(R2_DIR)/9_final.odb -o $(R2_DIR)/9_final.gds views-release
+	$(R2_MAKE) -o $(R2_TREE_DIR)/9_final.odb -o $(R2_TREE_DIR)/9_final.gds views-release
 
 # Release 3.0 from a clean checkout: the layout, its views and pictures, releases 1.0, 1.1 and 2.0 rebuilt from
 # their sources and held to their digests (2.0's layout is where frozen starts), the whole sign-off of pcc_r3
