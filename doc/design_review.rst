@@ -376,7 +376,7 @@ about planned RTL changes are covered by keeping the logic that they protect.
        and was taken out. The inputs still come from registers through two or
        three gates, as in release 2.0; no stage was added.
      - Sign-off's ``slack`` and ``make sram-clock`` (input setup at SS, input
-       hold at FF) in R29 and in the recorded run of release 3.0.
+       hold at FF) in R29 and R32.
    * - SR-2
      - high
      - Registering ``syn_ready`` before any fan-out sends a word twice, or
@@ -387,7 +387,7 @@ about planned RTL changes are covered by keeping the logic that they protect.
        timing). No load takes a registered copy.
      - ``workload`` (``syn_ready`` held high through back-to-back words, each
        word checked once by the scoreboard) and ``backpressure``; sign-off's
-       ``slack`` on the ``syn_*`` ports.
+       ``slack`` on the ``syn_*`` ports (R32).
    * - SR-3
      - medium
      - Taking the AND with the synchronized reset off ``pix_ready`` and
@@ -397,7 +397,7 @@ about planned RTL changes are covered by keeping the logic that they protect.
      - Both outputs keep the AND with the synchronized core reset, as in
        release 2.0, timed within the port budgets.
      - ``reset_core`` (``rst_n`` alone in mid-traffic) and ``reset_both``;
-       sign-off's ``slack`` on ``pix_ready`` and ``syn_valid``.
+       sign-off's ``slack`` on ``pix_ready`` and ``syn_valid`` (R32).
    * - SR-4
      - high
      - An engine gate enable computed a cycle ahead into one register opens
@@ -407,13 +407,14 @@ about planned RTL changes are covered by keeping the logic that they protect.
        other terms join it through gates after their registers, and its
        setup at 606.1 ps passes (clock-gate enables +51.2 ps in R29).
      - ``idle`` and ``partial`` (the first block after each idle period);
-       ``make bench-plants`` and ``make idle-activity`` with their faults.
+       ``make bench-plants`` and ``make idle-activity`` with their faults
+       (R32).
    * - SR-5
      - medium
      - The outline is fixed at 57.5% utilization, leaving about 950 um2 within
        the project's bound, against some 615 um2 of planned stages before
        repair and 1,900 um2 for a reciprocal divider.
      - No RTL stage is added. The trial gives each class's logic area as the
-       estimate of a change to it. The layout's growth is repair and the
-       post-route hold repair: 58.4% of the L core in the flow.
-     - R29 (class areas); the utilization of the recorded run.
+       estimate of a change to it. The layout's growth is repair and 28
+       post-route hold buffers: 58.1% of the L core.
+     - R29 (class areas); R32 (utilization).

@@ -4,11 +4,115 @@ Integration notes
 Lovell-PCC is delivered as one flat ASAP7 macro, ``pcc``, with ten SRAMs inside.
 You place it with its notch around your entropy coder, join it to your supply
 mesh on M9 and time it from the views listed below. The ports and their
-behaviour are specified in *Lovell-PCC interface*. Release 2.0 is laid out
-afresh in release 1.1's footprint and stops its clocks at idle. Release 1.1 is
-release 1.0's layout changed in metal only. Each figure names its run: R25 for
-release 2.0, R23 for release 1.1 and R19 for release 1.0, where the row or the
-section says so, and R19 elsewhere. The runs are listed in ``runs/runs.rst``.
+behaviour are specified in *Lovell-PCC interface*. Release 3.0 is release
+2.0's RTL laid out afresh for 1.65 GHz in release 2.0's footprint. Release 2.0
+is laid out afresh in release 1.1's footprint and stops its clocks at idle.
+Release 1.1 is release 1.0's layout changed in metal only. Each figure names
+its run: R32 for release 3.0, R25 for release 2.0, R23 for release 1.1 and R19
+for release 1.0, where the row or the section says so, and R19 elsewhere. The
+runs are listed in ``runs/runs.rst``.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at up to 1.65 GHz (606.1 ps at SS). Its function,
+handshakes, register map (``REVISION`` still reads 1), clock gating and every
+latency in cycles are release 2.0's, and so are its outline, pins and pin
+order, so it takes release 2.0's place in your parent with the same abstract
+footprint and port budgets (*Lovell-PCC interface*, section Clock rate and
+port timing). Its abstract equals release 2.0's in outline, pins, pin order
+and pin shapes (``make lef-footprint``). Its layout is new: release 2.0's
+floorplan, macro places, supply grid, pins and 64 groups of spare cells, with
+every other cell placed and routed again at the new period. Take its timing
+views and constraints from ``views_r3/``; release 2.0's stay under
+``views_r2/`` and release 1.1's under ``views/``.
+
+Budgets and margins at 1.65 GHz (R32, sign-off unless noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R25, 666.7 ps)
+     - Release 3.0 (R32, 606.1 ps)
+   * - setup slack at SS, ``func``
+     - +16.9 ps
+     - +7.9 ps (output FIFO bank 0's address)
+   * - hold slack at FF, ``func``
+     - +4.2 ps
+     - +9.5 ps
+   * - SRAM input setup at SS / input hold at FF (``make sram-clock``)
+     - +16.7 / +12.2 ps
+     - +2.8 / +18.6 ps in the flow's extraction; +7.9 ps setup in sign-off
+   * - ``clk`` mean insertion at SS / TT / FF
+     - 314.4 / n/a / 188.0 ps
+     - 358.3 / 266.1 / 214.1 ps
+   * - ``clk`` skew at SS / TT / FF
+     - 50.5 / n/a / 25.6 ps
+     - 43.1 / 31.5 / 25.7 ps
+   * - ``reg_clk`` mean insertion at SS / TT / FF
+     - 135.1 / n/a / 78.7 ps
+     - 122.5 / 88.3 / 69.2 ps
+   * - registers behind the ports from the mean arrival at SS
+     - within 8.9 ps
+     - within 13.4 ps (``clk``) and 7.0 ps (``reg_clk``)
+   * - static IR drop, worst rail
+     - 1.79%
+     - 1.71% (VDD)
+
+Balance your tree to the insertion delays above, which the views under
+``views_r3/`` carry. A parent's flat timing reads hold some 4 to 6 ps worse
+than the block alone on this kit, so the block keeps +9.5 ps at FF.
+
+.. list-table:: Power at TT, SRAM views included where the row says so
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R25)
+     - Release 3.0 (R32)
+     - Target
+   * - idle, standard cells and SRAM views
+     - 2.08 mW
+     - 2.37 mW
+     - at most 4.5 mW
+   * - idle, standard cells
+     - 0.79 mW
+     - 1.08 mW
+     - at most 1.5 mW
+   * - partial load, standard cells and SRAM views
+     - 12.6 mW
+     - 14.2 mW
+     - at most 27 mW
+   * - full load, standard cells
+     - 48.25 mW
+     - 55.81 mW
+     - at most 58 mW
+   * - full load, standard cells and SRAM views
+     - 57.1 mW
+     - 65.43 mW
+     - at most 80 mW
+   * - energy a block at full load, standard cells
+     - 1.536 nJ
+     - 1.615 nJ (+5.1%)
+     - at most 10% more
+   * - flops behind a clock gate, spares left out
+     - 99.6%
+     - 99.6% (the same 74 free-running flops)
+     - at least 98%
+   * - SRAM clock pins toggling at idle
+     - 0
+     - 0
+     - 0
+
+Full load draws 49.36 mW of standard cells (58.98 mW with the SRAM views) at
+SS and 72.44 mW (82.06 mW) at FF. The ``clk`` tree draws 20.81 mW at full load
+and TT (release 2.0: 18.53 mW): 6.51 mW in 715 buffers, 3.38 mW in 439 clock
+gates and 10.92 mW at the clock pins of 16,433 flops; the ten SRAM clock pins
+draw 7.96 mW in the SRAM views, and the ``reg_clk`` tree 0.03 mW. The idle
+floor of 1.08 mW of standard cells is 0.44 mW of leakage, 0.55 mW in the tree
+up to the engine gate and the ingress's gates, gates included, and 0.09 mW at
+the free-running flops; leakage rose with the SLVT share (25.1% of cells,
+14.0% in release 2.0). The SRAM views add 1.29 mW of leakage at idle.
 
 Release 2.0
 -----------
@@ -222,8 +326,10 @@ drops of the two levels add, so your grid may drop at most 0.18% of the supply
 Clocks
 ------
 
-``clk`` runs at 1.5 GHz and ``reg_clk`` at 200 MHz, and the two are unrelated.
-Each has its own tree inside the macro, from its pin.
+``clk`` runs at 1.65 GHz in release 3.0 (1.5 GHz in releases 1.0 to 2.0) and
+``reg_clk`` at 200 MHz, and the two are unrelated. Each has its own tree
+inside the macro, from its pin. The table below gives releases 1.0 and 1.1;
+release 3.0's figures are in its section above, release 2.0's in its own.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 R29 and R30: release 2.0's RTL at 606.1 ps
-=========================================
+==========================================
 
 Before any change for release 3.0, release 2.0's RTL was synthesized and laid
 out at the new period, 606.1 ps (1.65 GHz), in release 2.0's floorplan, with

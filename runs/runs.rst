@@ -432,6 +432,100 @@ standard-cell area in um2, fillers and taps left out.
      - 0 (sign-off DRC)
      - 13,758
      - ``r25_r28_power.rst``
+   * - R29
+     - f4327aa (constraints), RTL and flow of 8f10a2f
+     - release 2.0's RTL at 606.1 ps in release 2.0's floorplan: placed, then
+       to the final layout; sign-off ``slack``, ``clocks`` and
+       ``electrical`` of ``pcc_r3`` on it pass
+     - +13.2 (placed), +2.8 (final), +7.9 (sign-off)
+     - 0
+     - +10.1 (placed), +9.0 (final), +8.7 (sign-off)
+     - n/a
+     - 136 (router)
+     - 14,010
+     - ``r29_r30_trial.rst``
+   * - R30
+     - db767da with a trial setting
+     - SRAM gates fed from the output of their nearest leaf buffer, from R29's
+       placed layout: the FIFO's read path into the port registers fails;
+       setting taken out
+     - -3.5 (routed)
+     - -3.5
+     - +12.0
+     - n/a
+     - n/a
+     - 14,128
+     - ``r29_r30_trial.rst``
+   * - R31
+     - f29945d (flow), 6dc411f..a667abf
+     - ``make signoff`` in the working tree, with the timer's own post-route
+       hold repair (1,542 buffers): SIGNOFF FAIL ``pcc_r3`` on ``rebuilt``
+       alone (``views_r3/`` not yet committed when it started), 29 checks
+       passed; every own check and planted fault as expected
+     - +7.9 (sign-off), +2.8 (flow)
+     - 0
+     - +11.5 (sign-off), +11.8 (flow)
+     - n/a
+     - 136 (router)
+     - 14,128
+     - ``r31_r35_speed_grade.rst``
+   * - C8
+     - a305923
+     - CI on a clean checkout, empty HOME, with releases 1.0, 1.1 and 2.0
+       built from their sources and held to their digests: passes in 10 min
+       40 s beside R32
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r31_r35_speed_grade.rst``
+   * - R32
+     - a305923
+     - ``make signoff`` on a clean clone, recorded: SIGNOFF PASS ``pcc_r3``,
+       30 checks; every own check and planted fault as expected
+     - +7.9 (sign-off), +2.8 (flow)
+     - 0
+     - +9.5 (sign-off), +10.0 (flow)
+     - n/a
+     - 0 (sign-off routing and DRC); 136 (router)
+     - 14,012
+     - ``r31_r35_speed_grade.rst``
+   * - R33
+     - a305923
+     - sign-off ``--release`` of ``pcc_r3`` on R32's layout with its record:
+       SIGNOFF PASS, 31 checks
+     - +7.9 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 14,012
+     - ``r31_r35_speed_grade.rst``
+   * - R34
+     - a305923
+     - sign-off ``drc`` alone on R32's final layout, seeds 301 to 312: every draw
+       passes; 314 of 506 windows drawn with R32's and R33's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off DRC)
+     - 14,012
+     - ``r31_r35_speed_grade.rst``
+   * - R35
+     - f50fa21
+     - sign-off of ``pcc_r2`` on release 2.0 rebuilt in its own tree
+       (R25's DEF digest) with ``views_r2/``: SIGNOFF PASS, 31 checks,
+       ``rebuilt`` 10 of 10
+     - +16.9 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 13,758
+     - ``r31_r35_speed_grade.rst``
 
 Own measurements
 ----------------

@@ -59,3 +59,23 @@ pcc_r2,setup_slack_ns,0.016898
 pcc_r2,synth_cells,73488
 pcc_r2,timed_endpoints,104017
 pcc_r2,wire_length_um,651801
+pcc_r3,bench_cycles_per_block,47.75
+pcc_r3,bench_full_load_end_ns,5149.5
+pcc_r3,bench_full_load_start_ns,1621.4
+pcc_r3,bench_idle_end_ns,2863.7
+pcc_r3,bench_idle_start_ns,439.7
+pcc_r3,bench_partial_end_ns,4569.5
+pcc_r3,bench_partial_start_ns,384.5
+pcc_r3,cell_area_um2,14012.2
+pcc_r3,core_area_um2,46048.3
+pcc_r3,die_area_um2,46980.3
+pcc_r3,excepted_endpoints,340
+pcc_r3,exceptions,26
+pcc_r3,hold_slack_ns,0.009533
+pcc_r3,max_delays_ns,15.6061
+pcc_r3,period_ns,0.6061
+pcc_r3,power_mw,81.6707
+pcc_r3,setup_slack_ns,0.00791
+pcc_r3,synth_cells,75094
+pcc_r3,timed_endpoints,104017
+pcc_r3,wire_length_um,671550
