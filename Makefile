@@ -188,6 +188,7 @@ signoff: signoff-r3
 # The function checks run beside the layout flow, and the layout's own checks follow it.
 ci-layout: route
 	$(MAKE) final check-floorplan check-floorplan-faults signoff-early check-route check-route-faults
+	$(MAKE) --no-print-directory r3-check
 	$(MAKE) equiv scan-sim scan-sim-fault idle-activity idle-activity-fault
 
 ci-function: signoff-function
@@ -195,7 +196,7 @@ ci-function: signoff-function
 
 ci:
 	$(MAKE) -j4 ci-function ci-layout ci-eco r2
-	@echo "ci: function, layout, metal revision, release 2.0's digest, equivalence and early sign-off checks passed"
+	@echo "ci: function, layout, metal revision, the digests of releases 1.0, 1.1, 2.0 and 3.0, equivalence and early sign-off checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

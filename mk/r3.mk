@@ -14,6 +14,15 @@ path-classes: $(BUILD_DIR)/$(PATHS_STAGE).odb scripts/path_classes.tcl
 	  || { tail -n 20 $(BUILD_DIR)/paths_$(PATHS_STAGE).log; exit 1; }
 	@cat $(BUILD_DIR)/paths_$(PATHS_STAGE).txt
 
+# Release 3.0's layout, the working flow's, held to the digest of R32's final DEF
+# The working tree builds release 3.0 into build/pcc. Releases 2.0 and 3.0 take the floorplan, macro, pin and
+# spare scripts from the working tree, so a change to them for another outline must leave this digest.
+R3_DIR := build/pcc
+R3_DIGEST := release_3_0/final_def.sha256
+.PHONY: r3-check
+r3-check:
+	$(call digest_check,$(R3_DIR),$(R3_DIGEST),r3,3.0)
+
 # Release 2.0 from its own sources
 # release_2_0/ holds release 2.0's version of every RTL, flow, constraint, design and synthesis file that
 # release 3.0 changes. Its tree is the working release's sources with release_2_0/ laid over them, and the
@@ -58,7 +67,7 @@ r2-views: r2-gds
 # OWN_CHECKS is set in the Makefile after this file is read, so the list is expanded when used.
 R3_SIGNOFF_CONFIG := signoff/pcc_r3.toml
 R3_OWN_CHECKS = $(OWN_CHECKS) idle-activity idle-activity-fault bench-plants sram-clock lef-footprint lef-footprint-fault \
-  base-check eco1-check r2-check
+  base-check eco1-check r2-check r3-check
 .PHONY: signoff-r3 path-classes-final
 signoff-r3: gds views-release gate-picture eco1 r2
 	status=0; \
