@@ -22,8 +22,12 @@ set_design_rules -same_polarity
 # A higher price on the leakiest twin keeps SLVT to the paths that need its speed.
 set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
-# Read the design
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Read the design, with the defines of the design file (PCC_LANES=4 for the four-lane derivative)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC)
 

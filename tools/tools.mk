@@ -5,6 +5,8 @@ THREADS ?= 4
 # Synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_VERSION = gatesyn --version
+# Trial synthesis with the design's modules kept, counted by unit
+SYNTHESIS_UNITS = gatesyn tools/synth_units.tcl
 
 # Placement and routing
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
