@@ -44,10 +44,14 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
 # Layout may size the scan flops that replace the flops
 LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
-SDC_FUNC := constraints/func.sdc
+SDC_FUNC ?= constraints/func.sdc
+# Defines of the RTL, as the design file names them (none for the block)
+RTL_DEFINES ?=
+# Layout settings: the block's, or a derivative's file, which reads the block's first
+FLOW_SETTINGS ?= flow/settings.tcl
 KLAYOUT ?= klayout
 
-export TOP THREADS PLATFORM_DIR SYNTH_DIR RTL_FILES DONT_USE LAYOUT_DONT_USE MACRO_LIBS
+export TOP THREADS PLATFORM_DIR SYNTH_DIR RTL_FILES RTL_DEFINES FLOW_SETTINGS DONT_USE LAYOUT_DONT_USE MACRO_LIBS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export SDC := $(SDC_FUNC)
@@ -68,7 +72,7 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/load.tcl $(SDC_FUNC)
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON)
@@ -132,11 +136,11 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/9_final.odb scripts/picture.tcl
 
 # Floorplan rules on the placed layout
 check-floorplan: $(BUILD_DIR)/4_repair_timing.odb
-	FLOORPLAN_DEF=$(BUILD_DIR)/4_repair_timing.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(BUILD_DIR)/4_repair_timing.def FLOORPLAN_SETTINGS=$(FLOW_SETTINGS) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The same rules on copies with planted faults, each of which must fail
 check-floorplan-faults: $(BUILD_DIR)/4_repair_timing.odb
-	tclsh scripts/check_floorplan_faults.tcl $(BUILD_DIR)/4_repair_timing.def
+	tclsh scripts/check_floorplan_faults.tcl $(BUILD_DIR)/4_repair_timing.def $(FLOW_SETTINGS)
 
 # Routed layout rules: constraints, legality, supplies, wires, router DRC and slack
 check-route: $(BUILD_DIR)/9_final.odb scripts/check_route.tcl

@@ -33,7 +33,7 @@ puts [format "Netlist: %.1f um2 of cells with %d flops, %.1f um2 of macros; %.1f
 
 # Size the L-shaped die
 # The core is the die less core_margin on every edge, notch edges included, so its area is
-# (W - 2m)(H - 2m) - W H / 6 for a notch of W/3 by H/2.
+# (W - 2m)(H - 2m) - W H / 6 for a notch of W/3 by H/2. With notch shares of 0 the die is a rectangle.
 proc snap {value step} { expr {round($value / $step) * $step} }
 if {[llength $die_size] == 2} {
     lassign $die_size die_width die_height
@@ -48,11 +48,19 @@ if {[llength $die_size] == 2} {
 set notch_x [expr {$die_width - [snap [expr {$die_width * $notch_width_share}] $outline_step]}]
 set notch_y [expr {$die_height - [snap [expr {$die_height * $notch_height_share}] $outline_step]}]
 set m $core_margin
-set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-set core_outline [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
-    [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
 set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - ($die_width - $notch_x) * ($die_height - $notch_y)}]
-puts [format "Die %.2f x %.2f um, notch from (%.2f, %.2f), L core %.1f um2" $die_width $die_height $notch_x $notch_y $core_area]
+if {$notch_x < $die_width && $notch_y < $die_height} {
+    set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+    set core_outline [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+        [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
+    puts [format "Die %.2f x %.2f um, notch from (%.2f, %.2f), L core %.1f um2" $die_width $die_height $notch_x $notch_y $core_area]
+} else {
+    # A derivative without a notch (shares of 0) is a rectangle; the notch's corner is the die's.
+    set die_outline [list 0 0 $die_width $die_height]
+    set core_outline [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+    puts [format "Die %.2f x %.2f um (%.1f um2, width over height %.3f), rectangular core %.1f um2" $die_width $die_height \
+        [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $core_area]
+}
 
 # Make the outline and the rows
 initialize_floorplan -site asap7sc7p5t -die_area $die_outline -core_area $core_outline

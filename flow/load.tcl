@@ -1,6 +1,7 @@
 # Lovell-PCC session set-up
 
-source flow/settings.tcl
+# The block's settings, or a derivative's file of its own (FLOW_SETTINGS)
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 set stage_start [clock milliseconds]
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)

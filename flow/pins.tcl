@@ -45,6 +45,24 @@ if {[info exists pin_abstract]} {
     return
 }
 
+# A rectangle (a derivative) has its notch corner at the die's: the pixel stream runs along the pixel-buffer
+# stack on the west edge, and the syntax stream is one group on the east edge, south of the output FIFO banks
+if {$notch_x >= $die_width && $notch_y >= $die_height} {
+    set pixel_top [expr {[[[lindex $pixel_buffer end] getBBox] yMax] / double($dbu)}]
+    set_io_pin_constraint -pin_names $pixel_ports -region "left:$core_bottom-$pixel_top"
+    set middle [expr {$die_width / 2.0}]
+    set_io_pin_constraint -pin_names $core_clock_ports -region "bottom:[expr {$middle - 3}]-[expr {$middle + 3}]"
+    set_io_pin_constraint -pin_names $register_ports -region "bottom:[expr {$middle - 60}]-[expr {$middle - 5}]"
+    set_io_pin_constraint -pin_names $scan_ports -region "bottom:[expr {$middle + 5}]-[expr {$middle + 60}]"
+    set fifo_bottom [expr {[tcl::mathfunc::min {*}[lmap inst $output_fifo { expr {[[$inst getBBox] yMin] / double($dbu)} }]] - $halo_y}]
+    set_io_pin_constraint -pin_names $syntax_ports -region "right:[expr {$fifo_bottom - $syntax_edge_span}]-$fifo_bottom"
+    puts [format "Pins: pixel stream on the west edge up to %.2f um, syntax stream on the east edge from %.2f to %.2f um" \
+        $pixel_top [expr {$fifo_bottom - $syntax_edge_span}] $fifo_bottom]
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -min_distance $pin_pitch_tracks -min_distance_in_tracks
+    return
+}
+
 # Put the pixel stream on the west edge of the south band
 set_io_pin_constraint -pin_names $pixel_ports -region "left:$core_bottom-$notch_bottom"
 

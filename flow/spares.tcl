@@ -25,6 +25,18 @@ set spare_unit_minimum 4
 set spare_field_groups 16
 set spare_kmeans_rounds 12
 
+# A derivative sizes the groups by its core: one group for each spare_core_per_group um2, spare_field_share
+# of them over the field
+if {[info exists spare_core_per_group]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_um2 [expr {[$core dx] * double([$core dy]) / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+    set spare_groups [expr {round($core_um2 / $spare_core_per_group)}]
+    set spare_field_groups [expr {round($spare_groups * $spare_field_share)}]
+    set spare_unit_groups [expr {$spare_groups - $spare_field_groups}]
+    puts [format "spares: %d groups for %.1f um2 of core, %d by unit and %d over the field" \
+        $spare_groups $core_um2 $spare_unit_groups $spare_field_groups]
+}
+
 # Centres of a list of points {x y} by k-means, seeded with points evenly spaced in the list
 proc spare_centres {points k rounds} {
     set n [llength $points]

@@ -1,6 +1,6 @@
 # Lovell-PCC hand-off views
 
-source flow/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)

@@ -24,7 +24,7 @@ views: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt) scripts/
 VIEW_LAYOUT_FILES := $(VIEWS_DIR)/pcc_SS.lib $(VIEWS_DIR)/pcc_FF.lib $(VIEWS_DIR)/pcc.v \
   $(VIEWS_WORK)/pcc_abstract.lef $(VIEWS_WORK)/ports.txt $(VIEWS_WORK)/spares.txt $(VIEWS_WORK)/renamed_nets.txt
 $(VIEW_LAYOUT_FILES): THREADS = 2
-$(VIEW_LAYOUT_FILES) &: $(BUILD_DIR)/9_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
+$(VIEW_LAYOUT_FILES) &: $(BUILD_DIR)/9_final.odb flow/views.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
 	mkdir -p $(VIEWS_WORK)
 	VIEW_CORNER=SS $(VIEW_STEP) layout_SS $(VIEWS_WORK)/layout_SS.log --tool layout -- $(LAYOUT) flow/views.tcl & slow=$$!; \
 	VIEW_CORNER=FF $(VIEW_STEP) layout_FF $(VIEWS_WORK)/layout_FF.log --tool layout -- $(LAYOUT) flow/views.tcl & fast=$$!; \

@@ -32,7 +32,10 @@ proc corners_of {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 proc box_of {object} { corners_of [$object getBBox] }
 
 # Find the outline
-# The die must be an L: six corners, with the notch cut out at the north-east.
+# The die must be an L: six corners, with the notch cut out at the north-east. A derivative whose settings
+# name outline_shape rectangle must be a rectangle of width over height 0.8 to 1.25, and its notch corner
+# is taken as the die's north-east corner, so that the rules below hold for both.
+if {![info exists outline_shape]} { set outline_shape L }
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set i 0} {$i < [$points size]} {incr i} {
@@ -50,7 +53,16 @@ foreach corner $corners {
     if {$y > $die_y0 && $y < $die_y1} { set notch_y $y }
 }
 set faults {}
-if {[llength $corners] != 6 || $notch_x eq "" || $notch_y eq "" || [list $die_x1 $die_y1] in $corners} {
+if {$outline_shape eq "rectangle"} {
+    set aspect [expr {($die_x1 - $die_x0) / double($die_y1 - $die_y0)}]
+    if {[llength $corners] != 4 || $notch_x ne "" || $notch_y ne ""} {
+        lappend faults "die outline [lsort -index 0 -integer $corners] is no rectangle"
+    } elseif {$aspect < 0.8 || $aspect > 1.25} {
+        lappend faults [format "width over height is %.3f, outside 0.8 to 1.25" $aspect]
+    }
+    set notch_x $die_x1
+    set notch_y $die_y1
+} elseif {[llength $corners] != 6 || $notch_x eq "" || $notch_y eq "" || [list $die_x1 $die_y1] in $corners} {
     lappend faults "die outline [lsort -index 0 -integer $corners] is no L with a north-east notch"
     set notch_x $die_x1
     set notch_y $die_y1
@@ -63,7 +75,11 @@ if {[llength $corners] != 6 || $notch_x eq "" || $notch_y eq "" || [list $die_x1
 }
 verdict outline $faults
 set notch_box [list $notch_x $notch_y $die_x1 $die_y1]
-puts "  die [um $die_x1] x [um $die_y1] um, notch from ([um $notch_x], [um $notch_y])"
+if {$outline_shape eq "rectangle"} {
+    puts [format "  die %s x %s um, width over height %.3f" [um $die_x1] [um $die_y1] [expr {($die_x1 - $die_x0) / double($die_y1 - $die_y0)}]]
+} else {
+    puts "  die [um $die_x1] x [um $die_y1] um, notch from ([um $notch_x], [um $notch_y])"
+}
 
 # Measure the utilization of the L-shaped core
 # Flops that are not yet swapped for their scan twins count with the twin's area, and a layout without a
@@ -125,7 +141,9 @@ foreach inst [$block getInsts] {
     set box [box_of $inst]
     lassign $box x0 y0 x1 y1
     set name [$inst getName]
-    if {[overlaps $box $notch_box]} { lappend notch_faults "$name at ([um $x0], [um $y0]) lies in the notch" }
+    if {$outline_shape eq "rectangle"} {
+        if {$x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1} { lappend notch_faults "$name at ([um $x0], [um $y0]) lies outside the die" }
+    } elseif {[overlaps $box $notch_box]} { lappend notch_faults "$name at ([um $x0], [um $y0]) lies in the notch" }
     if {[[$inst getMaster] isBlock]} continue
     set inside [expr {([overlaps $box $core_lower] || [overlaps $box $core_upper]) && $x0 >= $die_x0 + $margin && $y0 >= $die_y0 + $margin && $x1 <= $die_x1 - $margin && $y1 <= $die_y1 - $margin}]
     if {!$inside} { lappend keepout_faults "$name at ([um $x0], [um $y0]) lies outside the core" }
@@ -134,7 +152,7 @@ foreach inst [$block getInsts] {
         if {[overlaps $box $area]} { lappend keepout_faults "$name at ([um $x0], [um $y0]) lies in the keep-out of $owner" }
     }
 }
-verdict notch $notch_faults
+verdict [expr {$outline_shape eq "rectangle" ? "die" : "notch"}] $notch_faults
 verdict keep-outs $keepout_faults
 
 # Put each interface on its edge
@@ -154,13 +172,17 @@ proc edge_of {term} {
     }
     lsort -unique $edges
 }
-set pin_rules {
-    pix_*   {west}
-    syn_*   {notch_west notch_south}
-    reg_*   {south}
-    scan_*  {south}
-    clk     {south}
-    rst_n   {south}
+# The pixel stream lies in the south band of the L, or along the pixel-buffer stack of a rectangle.
+set syntax_edges [expr {$outline_shape eq "rectangle" ? "east" : "notch_west notch_south"}]
+set pin_rules [list pix_* west syn_* $syntax_edges reg_* south scan_* south clk south rst_n south]
+set band_top $notch_y
+set band_name "the south band"
+if {$outline_shape eq "rectangle"} {
+    set band_top $die_y0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
+    }
+    set band_name "the pixel-buffer stack"
 }
 set faults {}
 foreach term [$block getBTerms] {
@@ -176,7 +198,7 @@ foreach term [$block getBTerms] {
     }
     if {$name in {pix_valid pix_ready} || [string match pix_data* $name]} {
         foreach pin [$term getBPins] {
-            if {[[$pin getBBox] yMax] > $notch_y} { lappend faults "$name lies north of the south band" }
+            if {[[$pin getBBox] yMax] > $band_top} { lappend faults "$name lies north of $band_name" }
         }
     }
 }

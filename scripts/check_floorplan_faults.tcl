@@ -1,12 +1,13 @@
 # Lovell-PCC floorplan check on planted faults
 
 set placed [lindex $argv 0]
+set settings_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "flow/settings.tcl"}]
 set work [file join [file dirname $placed] floorplan_faults]
 file mkdir $work
 set channel [open $placed]
 set text [read $channel]
 close $channel
-set channel [open flow/settings.tcl]
+set channel [open $settings_file]
 set settings [read $channel]
 close $channel
 
@@ -31,9 +32,20 @@ proc replace {text old new} {
     string replace $text $at [expr {$at + [string length $old] - 1}] $new
 }
 set flipped [expr {$macro_orient eq "N" ? "FN" : "N"}]
+# A rectangle (a derivative's settings name outline_shape rectangle) gets an L for its outline fault, and a
+# cell beyond its north-east corner for the notch's
+if {[regexp -line {^set outline_shape rectangle} $settings]} {
+    set notch_w [expr {$width * 2 / 3}]
+    set notch_h [expr {$height / 2}]
+    set outline_edit [list "DIEAREA $outline" "DIEAREA ( 0 0 ) ( $width 0 ) ( $width $notch_h ) ( $notch_w $notch_h ) ( $notch_w $height ) ( 0 $height ) "]
+    set outside_fault [list cell_outside_die die [list $cell_line [regsub {\( -?\d+ -?\d+ \)} $cell_line "( [expr {$width + 5000}] [expr {$height + 5000}] )"]] {}]
+} else {
+    set outline_edit [list "DIEAREA $outline" "DIEAREA ( 0 0 ) ( $width $height ) "]
+    set outside_fault [list cell_in_notch notch [list $cell_line [regsub {\( -?\d+ -?\d+ \)} $cell_line "( [expr {$notch_x + 5000}] [expr {$notch_y + 5000}] )"]] {}]
+}
 set faults [list \
-    outline outline [list "DIEAREA $outline" "DIEAREA ( 0 0 ) ( $width $height ) "] {} \
-    cell_in_notch notch [list $cell_line [regsub {\( -?\d+ -?\d+ \)} $cell_line "( [expr {$notch_x + 5000}] [expr {$notch_y + 5000}] )"]] {} \
+    outline outline $outline_edit {} \
+    {*}$outside_fault \
     cell_on_macro keep-outs [list $cell_line [regsub {\( -?\d+ -?\d+ \)} $cell_line "( [expr {$macro_x + 1000}] [expr {$macro_y + 1000}] )"]] {} \
     pixel_pin_south pin-sides [list $pin_text "$pin_head[expr {$width / 2}] 42$pin_tail"] {} \
     macro_flipped macro-orientation [list $macro_line [regsub { \S+ ;$} $macro_line " $flipped ;"]] {} \
@@ -50,7 +62,14 @@ foreach {name check def_edit settings_edit} $faults {
     if {[llength $def_edit]} {
         set faulty_def [replace $faulty_def {*}$def_edit]
     }
-    if {[llength $settings_edit]} { set faulty_settings [regsub [lindex $settings_edit 0] $faulty_settings [lindex $settings_edit 1]] }
+    # A setting that the file takes from another settings file is set again at its end
+    if {[llength $settings_edit]} {
+        if {[regexp [lindex $settings_edit 0] $faulty_settings]} {
+            set faulty_settings [regsub [lindex $settings_edit 0] $faulty_settings [lindex $settings_edit 1]]
+        } else {
+            append faulty_settings "\n[lindex $settings_edit 1]\n"
+        }
+    }
     set def_file [file join $work $name.def]
     set settings_file [file join $work $name.tcl]
     set channel [open $def_file w]

@@ -1,6 +1,6 @@
 # Lovell-PCC hand-off abstract check
 
-source flow/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 set failures 0
 proc report {ok text} {
     global failures
