@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and area by unit of two trial netlists, written with the modules' paths in the cell names.
-
-Usage: unit_area.py REPORT LABEL_A NETLIST_A USAGE_A LABEL_B NETLIST_B USAGE_B
-
-Each NETLIST is a flat netlist whose cell names carry the path of their module (u_engine.g_lane[2]....), and
-USAGE the synthesis's cell usage report of the same run, from which the area of each cell master is read
-(the top module's section: count, area, master). Units are the top's instances, with the engine split into
-its lanes, accumulators, central palette, seeder, above-row store, scheduler and the rest. Macros are
-counted apart. The table is written to REPORT and printed.
-"""
+"""Cells and area by unit of two trial netlists"""
 import re
 import sys
 from collections import defaultdict
@@ -78,8 +69,9 @@ def count(netlist, areas):
 
 
 def main():
+    # Each netlist names its cells by module path, and its usage report gives the area of each master
     if len(sys.argv) != 8:
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: unit_area.py REPORT LABEL_A NETLIST_A USAGE_A LABEL_B NETLIST_B USAGE_B")
     report = sys.argv[1]
     runs = []
     for label, netlist, usage in (sys.argv[2:5], sys.argv[5:8]):
