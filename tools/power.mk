@@ -7,15 +7,19 @@ BUILD_DIR ?= build/pcc
 POWER_DIR ?= build/power
 POWER_NETLIST = $(BUILD_DIR)/9_final.v
 POWER_SPEF = $(BUILD_DIR)/9_final.spef
-POWER_SDC = constraints/func.sdc
+POWER_SDC = $(or $(SDC_FUNC),constraints/func.sdc)
 POWER_RUNS = idle partial workload
 POWER_SEED ?= 1
-POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The design file: the block's, or a derivative's (design_l4.json), whose bench defines are passed on
+POWER_DESIGN ?= design.json
+POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))')
+POWER_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"].get("defines", [])))')
 # The bench's clk period, as the design file gives it for the release (the bench's own default is 1.5 GHz)
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # Window of steady operation, in core clock cycles from each run's start marker
-# 3888 cycles is 81 blocks at full load and 27 at one block in three, and fits inside the idle stretch.
+# 3888 cycles is 81 blocks at full load and 27 at one block in three, and fits inside the idle stretch. The
+# four-lane derivative takes 3456, 36 slots of 96 cycles and 12 blocks at one in three.
 POWER_CYCLES ?= 3888
 power_marker_idle = idle_start_ns
 power_marker_partial = partial_start_ns
@@ -48,7 +52,7 @@ POWER_CELL_MODELS = $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPL
 # behind fewer tree stages would change before its neighbour has sampled it. The flops start at one:
 # from X most datapath nets stay unknown through the idle window and would count as static.
 POWER_SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4 --seed $(POWER_SEED) -initreg 1 --top pcc_tb \
-  +period_ns=$(POWER_PERIOD_NS)
+  $(addprefix -D,$(POWER_DEFINES)) +period_ns=$(POWER_PERIOD_NS)
 POWER_ANALYSIS = laypnr -threads 4 -no_splash -exit
 
 # Time each step into a file beside its results
@@ -73,7 +77,7 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_MODELS) tools/power.mk
 	@test $$(grep -c 'buf #(0.05)' $@.tmp) -gt 0 && mv $@.tmp $@
 
 # List the sources, the netlist in place of the design's RTL
-$(POWER_DIR)/sources.f: $(POWER_DIR)/cells.v $(POWER_NETLIST) design.json
+$(POWER_DIR)/sources.f: $(POWER_DIR)/cells.v $(POWER_NETLIST) $(POWER_DESIGN)
 	@printf '%s\n' $(POWER_DIR)/cells.v $(POWER_NETLIST) $(POWER_BENCH_FILES) > $@
 
 # Run the whole bench on the netlist
