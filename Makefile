@@ -199,8 +199,8 @@ ci-function: signoff-function
 	$(MAKE) fourstate fourstate-fault bench-lanes4 bench-plants
 
 ci:
-	$(MAKE) -j4 ci-function ci-layout ci-eco r2
-	@echo "ci: function, layout, metal revision, the digests of releases 1.0, 1.1, 2.0 and 3.0, equivalence and early sign-off checks passed"
+	$(MAKE) -j4 ci-function ci-layout ci-eco r2 ci-l4
+	@echo "ci: function, layout, metal revision, the digests of releases 1.0, 1.1, 2.0 and 3.0, equivalence, early sign-off and the four-lane derivative's floorplan checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

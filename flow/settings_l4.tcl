@@ -18,7 +18,10 @@ set utilization_tolerance 0.03
 set die_aspect 1.20
 set notch_width_share 0.0
 set notch_height_share 0.0
-set die_size {}
+
+# Frozen outline in um (width height), from the derivation above on the four-lane netlist after the first
+# full pass: 33,428.7 um2 of die, a core of 32,640.2 um2 filled to 57.0% at the floorplan
+set die_size {166.86 200.34}
 
 # Pins
 # Placed afresh, on the block's layers and pitch (M4 and M6 on the west and east edges, M5 and M7 on the south

@@ -7,8 +7,9 @@ L4_DESIGN := design_l4.json
 L4_SETTINGS := flow/settings_l4.tcl
 L4_SDC := constraints/func_l4.sdc
 L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["defines"]))')
+# METRICS_SPEF is exported by the block's make files, so it is given here, or the sub-make would keep the block's.
 L4_VARS = BUILD_DIR=$(L4_DIR) SYNTH_DIR=$(L4_DIR)/synth SDC_FUNC=$(L4_SDC) FLOW_SETTINGS=$(L4_SETTINGS) \
-  RTL_DEFINES="$(L4_DEFINES)"
+  RTL_DEFINES="$(L4_DEFINES)" METRICS_SPEF=$(L4_DIR)/9_final.spef
 L4_MAKE = $(MAKE) --no-print-directory $(L4_VARS)
 
 # Trial synthesis with the modules kept, at eight and at four lanes, both at the block's clock (release 2.0's
@@ -51,3 +52,24 @@ l4-path-classes:
 
 l4-picture:
 	$(L4_MAKE) picture
+
+# Power at four lanes from the bench's activity on the routed netlist
+# The window is 3456 cycles, 36 slots of 96 cycles at full load and 12 blocks at one in three.
+L4_POWER_VARS = POWER_DIR=$(L4_DIR)/power POWER_DESIGN=$(L4_DESIGN) POWER_CYCLES=3456
+.PHONY: l4-power l4-power-faults
+l4-power:
+	$(L4_MAKE) $(L4_POWER_VARS) power
+l4-power-faults:
+	$(L4_MAKE) $(L4_POWER_VARS) power-faults
+
+# Utilization, threshold flavours, clock gating, trees and slack of the final layout, a session a corner and mode
+.PHONY: l4-metrics
+l4-metrics:
+	$(L4_MAKE) METRICS_DIR=$(L4_DIR)/metrics METRICS_SETTINGS=$(L4_SETTINGS) \
+	  METRICS_SDCS="$(L4_SDC) constraints/shift.sdc constraints/capture.sdc" metrics
+
+# Continuous integration: the derivative to GDS, the floorplan check with its faults, and the placed path classes
+.PHONY: ci-l4
+ci-l4:
+	$(MAKE) --no-print-directory l4
+	$(MAKE) --no-print-directory l4-check-floorplan l4-path-classes

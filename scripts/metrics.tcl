@@ -38,8 +38,9 @@ set inputs [concat [env_list $libraries] [env_list MACRO_LIBS] [env_list TECH_LE
     [env_list MACRO_LEFS] [env_list METRICS_DEF] $settings]
 if {"clock" in $checks} {
     set sdc_files [env_list METRICS_SDCS]
-    set mode_sdc [lsearch -inline -all $sdc_files "*/$mode.sdc"]
-    if {[llength $mode_sdc] != 1} { lappend missing "one SDC named $mode.sdc in METRICS_SDCS '$sdc_files'" }
+    # A derivative's own constraints of a mode carry a suffix (func_l4.sdc)
+    set mode_sdc [lsearch -inline -all -regexp $sdc_files "/${mode}(_\\w+)?\\.sdc\$"]
+    if {[llength $mode_sdc] != 1} { lappend missing "one SDC named $mode.sdc or ${mode}_NAME.sdc in METRICS_SDCS '$sdc_files'" }
     if {![llength [env_list METRICS_SPEF]]} { lappend missing "variable METRICS_SPEF" }
     lappend inputs {*}$sdc_files {*}[env_list METRICS_SPEF]
 }
@@ -177,15 +178,15 @@ if {"layout" in $checks} {
     }
 
     # Judge the utilization
-    # Utilization is cells, taps and macros over the whole L core, the measure that sized the outline. The
+    # Utilization is cells, taps and macros over the whole core (L or rectangle), the measure that sized the outline. The
     # target is 57%, within the flow's 3 points. The share of the room left beside the macros is given too.
     set utilization [expr {$core_area > 0 ? $sized_area / $core_area : 1.0}]
     set free_share [expr {$free_area > 0 ? $cell_area / $free_area : 1.0}]
     verdict utilization [expr {$cell_count > 0 && abs($utilization - 0.57) <= 0.03}] \
-        [format "%.1f%% of the L core (target 57%%, within 3 points)" [expr {100 * $utilization}]] [list \
+        [format "%.1f%% of the core (target 57%%, within 3 points)" [expr {100 * $utilization}]] [list \
         [format "%.1f um2 in %d standard cells (logic, flops, clock buffers and gates, ties), %d fill and tap cells left out" \
             $cell_area $cell_count $left_out] \
-        [format "%.1f um2 of L core less %.1f um2 under %d macros and their halos (%.2f x %.2f um) leaves %.1f um2, %.1f%% filled by standard cells" \
+        [format "%.1f um2 of core less %.1f um2 under %d macros and their halos (%.2f x %.2f um) leaves %.1f um2, %.1f%% filled by standard cells" \
             $core_area $keepout_area $macro_count $halo_x $halo_y $free_area [expr {100 * $free_share}]] \
         [format "rows cover %.1f um2, which gives %.1f%%" $row_area [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]]
 
