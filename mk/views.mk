@@ -9,6 +9,11 @@ VIEW_STEP := python3 scripts/views_step.py
 VIEW_STA := sta -no_splash -exit
 VIEW_OPENROAD := openroad -no_splash -exit
 
+# Project constraints of a mode: the func mode's are the build's own
+# The Makefile sets SDC_FUNC after this file is read, so a prerequisite list, expanded at once, takes
+# the block's file when the command line names none.
+view_project_sdc = $(if $(filter func,$(1)),$(or $(SDC_FUNC),constraints/func.sdc),constraints/$(1).sdc)
+
 .PHONY: views views-faults
 
 # Every view, each read back once by the tool that takes it
@@ -24,7 +29,8 @@ views: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt) scripts/
 VIEW_LAYOUT_FILES := $(VIEWS_DIR)/pcc_SS.lib $(VIEWS_DIR)/pcc_FF.lib $(VIEWS_DIR)/pcc.v \
   $(VIEWS_WORK)/pcc_abstract.lef $(VIEWS_WORK)/ports.txt $(VIEWS_WORK)/spares.txt $(VIEWS_WORK)/renamed_nets.txt
 $(VIEW_LAYOUT_FILES): THREADS = 2
-$(VIEW_LAYOUT_FILES) &: $(BUILD_DIR)/9_final.odb flow/views.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+$(VIEW_LAYOUT_FILES) &: $(BUILD_DIR)/9_final.odb flow/views.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+  $(call view_project_sdc,func)
 	mkdir -p $(VIEWS_WORK)
 	VIEW_CORNER=SS $(VIEW_STEP) layout_SS $(VIEWS_WORK)/layout_SS.log --tool layout -- $(LAYOUT) flow/views.tcl & slow=$$!; \
 	VIEW_CORNER=FF $(VIEW_STEP) layout_FF $(VIEWS_WORK)/layout_FF.log --tool layout -- $(LAYOUT) flow/views.tcl & fast=$$!; \
@@ -78,7 +84,7 @@ $(VIEWS_WORK)/check_liberty.txt: $(VIEWS_DIR)/pcc_SS.lib $(VIEWS_DIR)/pcc_FF.lib
 # Each is written in a timer session on the final netlist and wires with the project's constraints, and
 # read back in a fresh one that must give the same slacks. The two corners of a mode run side by side.
 view_sdc_session = env VIEWS_ROLE=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_NETLIST=$(VIEWS_DIR)/pcc.v \
-  VIEWS_SPEF=$(VIEWS_DIR)/pcc_$(3).spef VIEWS_PROJECT_SDC=constraints/$(2).sdc \
+  VIEWS_SPEF=$(VIEWS_DIR)/pcc_$(3).spef VIEWS_PROJECT_SDC=$(call view_project_sdc,$(2)) \
   VIEWS_SDC=$(if $(4),$(4),$(VIEWS_DIR)/pcc_$(2)_$(3).sdc) VIEWS_REFERENCE=$(VIEWS_WORK)/$(2)_$(3)_reference.txt \
   VIEWS_SRAM_ARCS=$(if $(filter func_SS,$(2)_$(3)),$(VIEWS_DIR)/pcc_sram_arcs.txt) \
   $(VIEW_STA) scripts/handoff_sdc.tcl
@@ -86,7 +92,7 @@ view_sdc_session = env VIEWS_ROLE=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_N
 define view_sdc_rules
 $(VIEWS_DIR)/pcc_$(1)_SS.sdc $(VIEWS_DIR)/pcc_$(1)_FF.sdc $(VIEWS_WORK)/$(1)_SS_reference.txt \
   $(VIEWS_WORK)/$(1)_FF_reference.txt $(if $(filter func,$(1)),$(VIEWS_DIR)/pcc_sram_arcs.txt) &: \
-  constraints/$(1).sdc $(VIEWS_DIR)/pcc.v $(VIEWS_DIR)/pcc_SS.spef $(VIEWS_DIR)/pcc_FF.spef scripts/handoff_sdc.tcl
+  $(call view_project_sdc,$(1)) $(VIEWS_DIR)/pcc.v $(VIEWS_DIR)/pcc_SS.spef $(VIEWS_DIR)/pcc_FF.spef scripts/handoff_sdc.tcl
 	$(VIEW_STEP) handoff_$(1)_SS $(VIEWS_WORK)/handoff_$(1)_SS.log --tool sta -- \
 	  $$(call view_sdc_session,write,$(1),SS) & slow=$$$$!; \
 	$(VIEW_STEP) handoff_$(1)_FF $(VIEWS_WORK)/handoff_$(1)_FF.log --tool sta -- \
