@@ -30,11 +30,36 @@ foreach {x y} $points {
     if {$x > 0 && $x < $width} { set notch_x $x }
     if {$y > 0 && $y < $height} { set notch_y $y }
 }
-if {[llength $points] != 12 || ![info exists notch_x] || ![info exists notch_y]} {
-    puts "check_lef: FAIL the DEF's DIEAREA is not an L: $points"
+
+# Take the outline the settings name, an L unless they say rectangle
+# A rectangle is checked as an L whose notch corner is the die's north-east corner, so nothing lies in
+# its notch and every shape must stay inside the die.
+if {![info exists outline_shape]} { set outline_shape L }
+if {$outline_shape eq "rectangle"} {
+    set corners [lsort -unique [lmap {x y} $points { list $x $y }]]
+    set on_box 1
+    foreach {x y} $points {
+        if {($x != 0 && $x != $width) || ($y != 0 && $y != $height)} { set on_box 0 }
+    }
+    if {[llength $points] ni {4 8} || [llength $corners] != [llength $points] / 2 || !$on_box || $width == 0 || $height == 0} {
+        puts "check_lef: FAIL the DEF's DIEAREA is not a rectangle from the origin: $points"
+        exit 1
+    }
+    set notch_x $width
+    set notch_y $height
+    set outline die
+    puts "check_lef: die $width x $height um, a rectangle"
+} elseif {$outline_shape ne "L"} {
+    puts "check_lef: FAIL outline_shape $outline_shape in $::env(FLOW_SETTINGS) is neither L nor rectangle"
     exit 1
+} else {
+    if {[llength $points] != 12 || ![info exists notch_x] || ![info exists notch_y]} {
+        puts "check_lef: FAIL the DEF's DIEAREA is not an L: $points"
+        exit 1
+    }
+    set outline L
+    puts "check_lef: die $width x $height um, notch from ($notch_x, $notch_y)"
 }
-puts "check_lef: die $width x $height um, notch from ($notch_x, $notch_y)"
 
 # Read the abstract after the technology view
 read_lef $::env(VIEWS_TECH_LEF)
@@ -47,7 +72,7 @@ if {$master eq "NULL"} {
     exit 1
 }
 
-# Shapes against the L, in um: {x0 y0 x1 y1}
+# Shapes against the outline, in um: {x0 y0 x1 y1}
 proc um {box} {
     global dbu
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
@@ -63,7 +88,13 @@ proc in_notch {rect} {
     lassign $rect x0 y0 x1 y1
     expr {$x1 > $notch_x && $y1 > $notch_y}
 }
-# The edge of the L that a rectangle lies on, or an empty string
+# Pick the words for a misplaced shape: in an L's notch, outside the L, or outside a rectangular die
+proc where_of {rect notch outside beyond} {
+    global outline
+    if {$outline eq "die"} { return $beyond }
+    expr {[in_notch $rect] ? $notch : $outside}
+}
+# The edge of the outline that a rectangle lies on, or an empty string
 proc edge_of {rect} {
     global width height notch_x notch_y
     lassign $rect x0 y0 x1 y1
@@ -101,16 +132,16 @@ foreach box [$master getObstructions] {
     }
     if {![inside_l $rect]} {
         incr in_notch
-        if {$in_notch <= 5} { puts "check_lef: FAIL obstruction on $layer at {$rect} reaches [expr {[in_notch $rect] ? "into the notch" : "outside the L"}]" }
+        if {$in_notch <= 5} { puts "check_lef: FAIL obstruction on $layer at {$rect} reaches [where_of $rect "into the notch" "outside the L" "beyond the die"]" }
     }
 }
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 report [expr {$overlap_boxes > 0 && $overlap_outside == 0 && abs($overlap_area - $l_area) < 1e-6}] \
-    "outline on OVERLAP: $overlap_boxes rectangles of [format %.4f $overlap_area] um2 inside the L of [format %.4f $l_area] um2"
-report [expr {$in_notch == 0}] "$in_notch obstruction shapes in the notch or outside the L, on [llength [dict keys $layers]] layers"
+    "outline on OVERLAP: $overlap_boxes rectangles of [format %.4f $overlap_area] um2 inside the $outline of [format %.4f $l_area] um2"
+report [expr {$in_notch == 0}] "$in_notch obstruction shapes [expr {$outline eq "die" ? "outside the die" : "in the notch or outside the L"}], on [llength [dict keys $layers]] layers"
 
 # Check every pin shape
-# Signal pins lie on the pin layers of the layout and on an edge of the L, supply pins on M9 inside it.
+# Signal pins lie on the pin layers of the layout and on an edge of the outline, supply pins on M9 inside it.
 set pin_layers [concat $pin_layers_horizontal $pin_layers_vertical]
 set ports [dict create]
 set source [open $::env(VIEWS_PORTS) r]
@@ -147,7 +178,12 @@ foreach mterm [$master getMTerms] {
             }
             if {!$ok} {
                 incr bad
-                set where [expr {[in_notch $rect] ? "lies in the notch" : "lies outside the L, off its edges or on another layer"}]
+                if {$outline eq "die" && ![inside_l $rect]} {
+                    set where "lies outside the die"
+                } else {
+                    set where [where_of $rect "lies in the notch" "lies outside the L, off its edges or on another layer" \
+                        "lies off the die's edges or on another layer"]
+                }
                 puts "check_lef: FAIL pin $name shape on $layer at {$rect} $where"
             }
         }
@@ -163,7 +199,7 @@ foreach name [dict keys $ports] {
     if {$name ni $found} { lappend missing $name }
 }
 report [expr {[llength $missing] == 0}] "every port of the layout has a pin ([llength $found] pins, missing: [expr {[llength $missing] ? $missing : {none}}])"
-report [expr {$bad == 0}] "$signal_pins signal pins on $pin_layers at the edges of the L and $supply_pins supply pins on M9 inside it, $bad faults"
+report [expr {$bad == 0}] "$signal_pins signal pins on $pin_layers at the edges of the $outline and $supply_pins supply pins on M9 inside it, $bad faults"
 
 # Write the pin table
 set pins [open $::env(VIEWS_PINS) w]
