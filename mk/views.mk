@@ -14,6 +14,9 @@ VIEW_OPENROAD := openroad -no_splash -exit
 # the block's file when the command line names none.
 view_project_sdc = $(if $(filter func,$(1)),$(or $(SDC_FUNC),constraints/func.sdc),constraints/$(1).sdc)
 
+# Die outline that the layout settings name, L or rectangle
+VIEW_OUTLINE = $(if $(shell grep '^set outline_shape rectangle' $(or $(FLOW_SETTINGS),flow/settings.tcl)),rectangle,L)
+
 .PHONY: views views-faults
 
 # Every view, each read back once by the tool that takes it
@@ -42,7 +45,8 @@ $(VIEWS_DIR)/pcc_SS.spef $(VIEWS_DIR)/pcc_FF.spef &: $(BUILD_DIR)/9_final.spef $
 	$(VIEW_STEP) spef $(VIEWS_WORK)/spef.log --tool python -- python3 scripts/views_spef.py $(BUILD_DIR)/9_final.spef \
 	  $(VIEWS_WORK)/renamed_nets.txt $(VIEWS_DIR)/pcc_SS.spef $(VIEWS_DIR)/pcc_FF.spef
 
-# Abstract cut to the L, and the technology view that carries its OVERLAP layer
+# Abstract cut to the outline (an L loses its notch, a rectangle keeps all), and the technology view that
+# carries its OVERLAP layer
 $(VIEWS_DIR)/pcc.lef $(VIEWS_DIR)/asap7_tech_overlap.lef &: $(VIEWS_WORK)/pcc_abstract.lef scripts/lef_outline.py
 	$(VIEW_STEP) lef_outline $(VIEWS_WORK)/lef_outline.log --tool python -- python3 scripts/lef_outline.py \
 	  $(VIEWS_WORK)/pcc_abstract.lef $(BUILD_DIR)/9_final.def $(TECH_LEF) $(VIEWS_DIR)/pcc.lef $(VIEWS_DIR)/asap7_tech_overlap.lef
@@ -112,13 +116,34 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_rules,$(mode))))
 
 # Planted faults, each of which its read-back must catch
 VIEW_FAULTS := $(VIEWS_WORK)/faults
-views-faults: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt)
-	mkdir -p $(VIEW_FAULTS)
+
+# Outline faults
+# An L's abstract gets a pin in its notch, and the uncut abstract is its obstruction fault. A rectangle
+# has nothing to cut, so its abstract gets a pin and a stretched obstruction beyond the die instead.
+define view_lef_faults_L
 	python3 scripts/views_plant.py lef-pin $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def $(VIEW_FAULTS)/pin_in_notch.lef
 	$(VIEW_STEP) fault_lef_pin $(VIEW_FAULTS)/lef_pin.log --tool openroad --expect-fail "FAIL pin .* in the notch" -- \
 	  $(call VIEW_LEF_CHECK,$(VIEW_FAULTS)/pin_in_notch.lef,$(VIEW_FAULTS)/pins.txt)
 	$(VIEW_STEP) fault_lef_obstruction $(VIEW_FAULTS)/lef_obstruction.log --tool openroad \
 	  --expect-fail "FAIL obstruction .* into the notch" -- $(call VIEW_LEF_CHECK,$(VIEWS_WORK)/pcc_abstract.lef,$(VIEW_FAULTS)/pins.txt)
+endef
+define view_lef_faults_rectangle
+	python3 scripts/views_plant.py lef-pin $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def $(VIEW_FAULTS)/pin_outside_die.lef
+	$(VIEW_STEP) fault_lef_pin $(VIEW_FAULTS)/lef_pin.log --tool openroad --expect-fail "FAIL pin .* outside the die" -- \
+	  $(call VIEW_LEF_CHECK,$(VIEW_FAULTS)/pin_outside_die.lef,$(VIEW_FAULTS)/pins.txt)
+	python3 scripts/views_plant.py lef-obstruction $(VIEWS_DIR)/pcc.lef $(BUILD_DIR)/9_final.def \
+	  $(VIEW_FAULTS)/obstruction_outside_die.lef
+	$(VIEW_STEP) fault_lef_obstruction $(VIEW_FAULTS)/lef_obstruction.log --tool openroad \
+	  --expect-fail "FAIL obstruction .* beyond the die" -- \
+	  $(call VIEW_LEF_CHECK,$(VIEW_FAULTS)/obstruction_outside_die.lef,$(VIEW_FAULTS)/pins.txt)
+endef
+VIEW_GDS_FAULT_L := FAIL [1-9]\d* shapes inside the notch
+VIEW_GDS_FAULT_rectangle := FAIL [1-9]\d* shapes outside the die
+
+views-faults: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt)
+	mkdir -p $(VIEW_FAULTS)
+	@echo "views-faults: outline faults of $(if $(filter L,$(VIEW_OUTLINE)),an L,a rectangle)"
+	$(view_lef_faults_$(VIEW_OUTLINE))
 	python3 scripts/views_plant.py sdc-delay $(VIEWS_DIR)/pcc_func_SS.sdc syn_ready 100 $(VIEW_FAULTS)/pcc_func_SS.sdc
 	$(VIEW_STEP) fault_sdc_delay $(VIEW_FAULTS)/sdc_delay.log --tool sta --expect-fail "FAIL port syn_ready setup" -- \
 	  $(call view_sdc_session,check,func,SS,$(VIEW_FAULTS)/pcc_func_SS.sdc)
@@ -130,7 +155,7 @@ views-faults: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt)
 	  --expect-fail "FAIL pcc.spef: .* [1-9]\d* drivers with loads lack one" -- \
 	  $(call VIEW_NETLIST_CHECK,$(VIEW_FAULTS)/pcc.v,$(VIEW_FAULTS)/pcc.spef)
 	python3 scripts/views_plant.py gds $(VIEWS_DIR)/pcc.gds $(BUILD_DIR)/9_final.def $(VIEW_FAULTS)/pcc.gds
-	$(VIEW_STEP) fault_gds $(VIEW_FAULTS)/gds.log --tool klayout --expect-fail "FAIL [1-9]\d* shapes inside the notch" -- \
+	$(VIEW_STEP) fault_gds $(VIEW_FAULTS)/gds.log --tool klayout --expect-fail "$(VIEW_GDS_FAULT_$(VIEW_OUTLINE))" -- \
 	  $(call VIEW_GDS_CHECK,$(VIEW_FAULTS)/pcc.gds)
 	@echo "views-faults: every planted fault failed its read-back"
 

@@ -5,22 +5,40 @@ import re
 import sys
 
 
+# Distance in um beyond a rectangular die at which its faults are planted
+OUTSIDE = 2.0
+
+
 def die(def_path):
+    """Width, height and notch corner of the die, the notch None for a rectangle"""
     with open(def_path) as handle:
         for line in handle:
             if line.startswith("DIEAREA"):
                 points = [(int(x) / 1000, int(y) / 1000) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
                 width = max(x for x, _ in points)
                 height = max(y for _, y in points)
-                notch_x = min(x for x, _ in points if 0 < x < width)
-                notch_y = min(y for _, y in points if 0 < y < height)
-                return width, height, notch_x, notch_y
+                inner_x = [x for x, _ in points if 0 < x < width]
+                inner_y = [y for _, y in points if 0 < y < height]
+                if len(points) in (2, 4) and not inner_x and not inner_y:
+                    return width, height, None
+                if not inner_x or not inner_y:
+                    sys.exit(f"views_plant: the die is neither an L nor a rectangle: {points}")
+                return width, height, (min(inner_x), min(inner_y))
     sys.exit(f"views_plant: no DIEAREA in {def_path}")
 
 
+def fault_spot(def_path):
+    """Centre of an L's notch, or a point east of a rectangular die, and the words for it"""
+    width, height, notch = die(def_path)
+    if notch is None:
+        return width + OUTSIDE, height / 2, "outside the die"
+    notch_x, notch_y = notch
+    return (notch_x + width) / 2, (notch_y + height) / 2, "in the notch"
+
+
 def lef_pin(lef_path, def_path, output):
-    """Move the first signal pin's shape into the notch"""
-    width, height, notch_x, notch_y = die(def_path)
+    """Move the first signal pin's shape into the notch, or outside a rectangular die"""
+    x, y, where = fault_spot(def_path)
     with open(lef_path) as handle:
         lines = handle.readlines()
     pin = None
@@ -33,14 +51,40 @@ def lef_pin(lef_path, def_path, output):
                 rect = re.match(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", lines[inner])
                 if rect:
                     x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
-                    x = (notch_x + width) / 2
-                    y = (notch_y + height) / 2
                     lines[inner] = f"{rect.group(1)}RECT {x:.3f} {y:.3f} {x + x1 - x0:.3f} {y + y1 - y0:.3f} ;\n"
                     with open(output, "w") as handle:
                         handle.writelines(lines)
-                    print(f"views_plant: moved pin {pin} to ({x:.3f}, {y:.3f}) in the notch, wrote {output}")
+                    print(f"views_plant: moved pin {pin} to ({x:.3f}, {y:.3f}) {where}, wrote {output}")
                     return
     sys.exit(f"views_plant: no signal pin shape in {lef_path}")
+
+
+def lef_obstruction(lef_path, def_path, output):
+    """Stretch the first obstruction east beyond the die"""
+    width, _, _ = die(def_path)
+    with open(lef_path) as handle:
+        lines = handle.readlines()
+    layer = None
+    in_obstructions = False
+    for number, line in enumerate(lines):
+        if line.strip() == "OBS":
+            in_obstructions = True
+            continue
+        if not in_obstructions:
+            continue
+        match = re.match(r"^\s*LAYER (\S+)", line)
+        if match:
+            layer = match.group(1)
+        rect = re.match(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if rect and layer != "OVERLAP":
+            x0, y0, _, y1 = rect.groups()[1:]
+            x1 = width + OUTSIDE
+            lines[number] = f"{rect.group(1)}RECT {x0} {y0} {x1:.3f} {y1} ;\n"
+            with open(output, "w") as handle:
+                handle.writelines(lines)
+            print(f"views_plant: obstruction on {layer} stretched to x {x1:.3f}, {OUTSIDE:g} um beyond the die, wrote {output}")
+            return
+    sys.exit(f"views_plant: no obstruction in {lef_path}")
 
 
 def sdc_delay(sdc_path, port, change, output):
@@ -109,21 +153,19 @@ def netlist(netlist_path, spef_path, netlist_output, spef_output):
 
 
 def gds(source, def_path, output):
-    """Put a metal shape into the notch"""
+    """Put a metal shape into the notch, or outside a rectangular die"""
     import klayout.db as db
-    width, height, notch_x, notch_y = die(def_path)
+    x, y, where = fault_spot(def_path)
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
-    x = (notch_x + width) / 2
-    y = (notch_y + height) / 2
     top.shapes(layout.layer(19, 0)).insert(db.DBox(x, y, x + 1, y + 0.018))
     layout.write(output)
-    print(f"views_plant: M1 shape at ({x:.3f}, {y:.3f}) in the notch, wrote {output}")
+    print(f"views_plant: M1 shape at ({x:.3f}, {y:.3f}) {where}, wrote {output}")
 
 
 if __name__ == "__main__":
-    faults = {"lef-pin": lef_pin, "sdc-delay": sdc_delay, "liberty-check": liberty_check,
+    faults = {"lef-pin": lef_pin, "lef-obstruction": lef_obstruction, "sdc-delay": sdc_delay, "liberty-check": liberty_check,
               "netlist": netlist, "gds": gds}
     if len(sys.argv) < 2 or sys.argv[1] not in faults:
         sys.exit(f"usage: views_plant.py {'|'.join(faults)} ARGUMENTS")
