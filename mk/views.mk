@@ -23,7 +23,7 @@ VIEW_OUTLINE = $(if $(shell grep '^set outline_shape rectangle' $(or $(FLOW_SETT
 VIEW_CHECKS := gds lef netlist liberty $(foreach mode,$(VIEW_MODES),sdc_$(mode)_SS sdc_$(mode)_FF)
 views: $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/check_$(check).txt) scripts/views_manifest.py
 	@cat $(filter %.txt,$^)
-	python3 scripts/views_manifest.py $(VIEWS_DIR)
+	python3 scripts/views_manifest.py $(VIEWS_DIR) $(VIEW_OUTLINE)
 	@echo "views: step times"; cat $(VIEWS_WORK)/*.time
 	@echo "views: every read-back passed; the views are in $(VIEWS_DIR)"
 

@@ -8,12 +8,17 @@ from pathlib import Path
 MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "FF")
 
+# Abstract, by the die's outline
+ABSTRACTS = {
+    "L": "abstract: L outline on OVERLAP, obstructions cut to the L, pins at the edges, VDD and VSS on M9",
+    "rectangle": "abstract: rectangle on OVERLAP, obstructions over the whole die, pins at the edges, VDD and VSS on M9",
+}
+
 # File, content, what wrote it
 FILES = [
     ("pcc.gds", "merged stream, standard cells drawn, the four SRAM macros as empty cells",
      "scripts/gds_merge.py (make gds), copied"),
-    ("pcc.lef", "abstract: L outline on OVERLAP, obstructions cut to the L, pins at the edges, VDD and VSS on M9",
-     "flow/views.tcl, scripts/lef_outline.py"),
+    ("pcc.lef", ABSTRACTS, "flow/views.tcl, scripts/lef_outline.py"),
     ("asap7_tech_overlap.lef", "the kit's technology LEF with its OVERLAP layer in force, read in place of the kit's",
      "scripts/lef_outline.py"),
     ("pcc_pins.txt", "signal pin table taken from the abstract", "scripts/views_lef_check.tcl"),
@@ -27,7 +32,9 @@ FILES = [
 ]
 
 
-def main(views_dir):
+def main(views_dir, outline):
+    if outline not in ABSTRACTS:
+        sys.exit(f"views_manifest: the outline {outline} is neither {' nor '.join(ABSTRACTS)}")
     folder = Path(views_dir)
     missing = [name for name, _, _ in FILES if not (folder / name).is_file()]
     if missing:
@@ -35,6 +42,8 @@ def main(views_dir):
     lines = ["# Lovell-PCC hand-off views, written by scripts/views_manifest.py",
              "# file, bytes, sha256, content, written by"]
     for name, content, writer in FILES:
+        if content is ABSTRACTS:
+            content = ABSTRACTS[outline]
         digest = hashlib.sha256()
         with open(folder / name, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
@@ -45,4 +54,6 @@ def main(views_dir):
 
 
 if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: views_manifest.py VIEWS_DIR L|rectangle")
     main(*sys.argv[1:])
