@@ -51,3 +51,11 @@ l4-path-classes:
 
 l4-picture:
 	$(L4_MAKE) picture
+
+# Hand-off views of the rectangle, each read back, and the same read-backs on planted faults
+.PHONY: l4-views l4-views-faults
+l4-views:
+	$(L4_MAKE) views-release
+
+l4-views-faults:
+	$(L4_MAKE) views-faults
