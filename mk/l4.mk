@@ -73,3 +73,11 @@ l4-metrics:
 ci-l4:
 	$(MAKE) --no-print-directory l4
 	$(MAKE) --no-print-directory l4-check-floorplan l4-path-classes
+
+# Hand-off views of the rectangle, each read back, and the same read-backs on planted faults
+.PHONY: l4-views l4-views-faults
+l4-views:
+	$(L4_MAKE) views-release
+
+l4-views-faults:
+	$(L4_MAKE) views-faults
