@@ -6,7 +6,8 @@ L4_DIR := build/l4
 L4_DESIGN := design_l4.json
 L4_SETTINGS := flow/settings_l4.tcl
 L4_SDC := constraints/func_l4.sdc
-L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["defines"]))')
+# The earlier releases' source trees read this file too, without the design file
+L4_DEFINES := $(if $(wildcard $(L4_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["defines"]))'))
 # METRICS_SPEF is exported by the block's make files, so it is given here, or the sub-make would keep the block's.
 L4_VARS = BUILD_DIR=$(L4_DIR) SYNTH_DIR=$(L4_DIR)/synth SDC_FUNC=$(L4_SDC) FLOW_SETTINGS=$(L4_SETTINGS) \
   RTL_DEFINES="$(L4_DEFINES)" METRICS_SPEF=$(L4_DIR)/9_final.spef
@@ -81,3 +82,12 @@ l4-views:
 
 l4-views-faults:
 	$(L4_MAKE) views-faults
+
+# SRAM clock pins at idle and SRAM clock pulses at partial load, from the power runs' activity
+.PHONY: l4-idle-activity l4-sram-clock
+l4-idle-activity:
+	$(L4_MAKE) $(L4_POWER_VARS) idle-activity
+
+# Each SRAM's clock arrival against the registers at its pins, read setup and input hold, at SS and FF
+l4-sram-clock:
+	$(L4_MAKE) sram-clock
