@@ -418,3 +418,59 @@ about planned RTL changes are covered by keeping the logic that they protect.
        estimate of a change to it. The layout's growth is repair and 28
        post-route hold buffers: 58.1% of the L core.
      - R29 (class areas); R32 (utilization).
+
+Release 4.0 review
+------------------
+
+These findings were raised on the plan for the four-lane derivative ``pcc_l4``,
+against the released RTL, bench, flow and run records of releases 2.0 and 3.0.
+The derivative takes release 3.0's RTL with ``PCC_LANES`` at 4 into a
+rectangular outline at 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DL-1
+     - medium
+     - Pixel-buffer banks side by side in a square die would put the ingress
+       write data (some 700 nets) and bank 0's 256 read outputs over one
+       46.8 um band of M6, which overflowed in the L even with the banks
+       stacked.
+     - The banks stay stacked with their 16.2 um channel. The rectangle keeps
+       the L's whole west column, the above-row banks on top of the
+       pixel-buffer pair, which needs a core at least 197.1 um high: the
+       derived die is 166.86 x 200.34 um (width over height 0.833).
+     - R37: global routing with one edge over the adjusted capacity by one
+       track and free tracks on it, so no overflow, then 0 router DRC markers;
+       sign-off's ``routing`` and ``drc`` pass (R38).
+   * - DL-2
+     - medium
+     - The plan took the four-lane cells as two thirds of release 2.0's and a
+       176 um square die, which no longer fits the west column once the lanes
+       are known to hold a third of the cell area.
+     - The outline comes from the block's derivation on the four-lane
+       netlist, and the trial reports cells and area by unit against eight
+       lanes.
+     - R36 (``make synth-units``: the lanes 4,280 to 2,154 um2, all cells
+       11,169 to 8,587 um2); the floorplan's derivation (10,547 um2 of cells
+       expected, 32,623 um2 of core needed); ``make l4-check-floorplan``
+       (57.0% at placement, within 3 points).
+   * - DL-3
+     - medium
+     - The energy bound was argued from two thirds of the flops, but four lanes
+       keep 84% of them (13,912 of 16,571), which on that argument gives some
+       27% more energy a block.
+     - The lanes' own energy a block is unchanged, while the trunk, the
+       free-running flops and leakage cost about twice as much a block. The
+       power run reports the energy a block against release 2.0's and the
+       idle floor by cause.
+     - ``make l4-power`` (R37): 26.81 mW of standard cells at full load, 1.703
+       nJ a block against 1.536 nJ (+10.9%, at most +20%); idle floor 0.754
+       mW (free-running flops 0.090, tree up to the gates 0.502, leakage
+       0.161).

@@ -12,6 +12,28 @@ its run: R32 for release 3.0, R25 for release 2.0, R23 for release 1.1 and R19
 for release 1.0, where the row or the section says so, and R19 elsewhere. The
 runs are listed in ``runs/runs.rst``.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative (release 4.0, level ``pcc_l4``) is for a parent that
+carries one engine in a rectangular slot with its entropy coder to the east.
+Its ports, their behaviour, the register map and the port budgets are the
+block's, at ``clk`` up to 1.5 GHz (666.7 ps at SS). Its top module is also
+``pcc``, because the locked bench instantiates that name, so a parent that
+holds both variants must rename one of them in its own library.
+
+The outline is a rectangle of 166.86 x 200.34 um with no notch. The pixel
+stream enters on the west edge along the lower 111 um, the syntax stream
+leaves on the east edge between 84.65 and 108.65 um, below the output FIFO,
+and the register port, ``clk``, ``rst_n`` and scan are on the south edge, on
+the block's layers (M4 and M6 west and east, M5 and M7 south). The supply
+pins are the M9 mesh, as in the block.
+
+This derivative has had its first pass only (R37 and R38). Its views are built
+and read back by ``make l4-views`` into ``build/l4/views/release``, but are not
+committed yet, and the figures in this document are the block's unless a
+section says otherwise.
+
 Release 3.0
 -----------
 

@@ -809,3 +809,243 @@ freely. In the current layout the
 accumulators, dividers and central palette sit north of the lanes, east of the
 above-row banks, and the coder's result buffers, palette mapper, predictor and
 run coder sit below the notch.
+Four-lane derivative
+--------------------
+
+Release 4.0 adds a derivative of the block, level ``pcc_l4``, for a parent that
+carries one engine at four lanes in a rectangular slot with its entropy coder to
+the east. The RTL is release 3.0's with ``PCC_LANES`` at 4 in the design file's
+and the bench's defines (``design_l4.json``). The clock is the block's 1.5 GHz
+(666.7 ps at SS, ``constraints/func_l4.sdc``), and every other timing figure and
+port budget is the block's. The top stays ``pcc``. Four lanes code a block in at
+most 96 cycles (95.32 in the bench's ``workload`` run), 1.0 Gpixel/s, enough for
+3840x2160 at 120 frames a second.
+
+The derivative has its own layout settings, ``flow/settings_l4.tcl``, which read
+the block's and then set the outline, the pins and the spare groups. It builds
+into ``build/l4`` with the block's stage scripts (``make l4``). Release 3.0's
+layout must not move when those scripts learn the rectangle, so its final DEF is
+held to R32's digest beside releases 1.0, 1.1 and 2.0 (``make r3-check``).
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+The flat netlist at four lanes (R36) has 56,251 standard cells and 8,588 um2 of
+them, against 73,488 cells and 11,048 um2 for release 2.0's eight lanes at the
+same clock (R25), with 13,912 flops against 16,571. SLVT takes 5.3% of the
+cells (5.6% at eight lanes). The trial synthesis with the modules kept (``make
+synth-units``) gives the area by unit. Only the lanes, the accumulators and the
+seeder shrink, and the lanes lose half of their area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 8 lanes
+     - um2, 8 lanes
+     - Cells, 4 lanes
+     - um2, 4 lanes
+   * - Lanes
+     - 30,232
+     - 4,279.8
+     - 14,518
+     - 2,153.9
+   * - Coder
+     - 17,681
+     - 2,774.2
+     - 17,708
+     - 2,778.9
+   * - Accumulators and dividers
+     - 13,507
+     - 1,923.2
+     - 11,004
+     - 1,571.8
+   * - Seeder
+     - 3,896
+     - 513.2
+     - 2,658
+     - 363.0
+   * - Pixel buffer
+     - 2,233
+     - 381.9
+     - 2,214
+     - 382.2
+   * - Ingress
+     - 1,667
+     - 380.9
+     - 1,700
+     - 383.7
+   * - Central palette
+     - 1,529
+     - 250.8
+     - 1,371
+     - 243.8
+   * - Above-row store
+     - 1,279
+     - 219.6
+     - 1,281
+     - 219.8
+   * - Scheduler
+     - 649
+     - 117.2
+     - 690
+     - 122.4
+   * - Rest of the engine, register file, configuration, resets, top
+     - 2,628
+     - 327.9
+     - 3,107
+     - 367.8
+   * - All
+     - 75,301
+     - 11,168.9
+     - 56,251
+     - 8,587.4
+
+Logic is optimised across the kept borders, so the trial's totals stay within
+2.5% of the flat netlists'. The planned estimate of 11,300 um2 for the cells at
+the end compares with the derivation's 10,547 um2 below and the routed layout's
+10,839 um2 (R37).
+
+Outline
+^^^^^^^
+
+The die is a rectangle sized by the block's derivation at 57% of the core.
+Setting both notch shares to 0 turns the L's formula into (W - 2m)(aW - 2m) for
+a die of width W and height aW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Area (um2)
+     - Derivation
+   * - Standard cells
+     - 8,588.1
+     - Four-lane netlist, 13,912 flops among them
+   * - Repair and clock tree
+     - 944.7
+     - 11% of the standard cells
+   * - Scan twins
+     - 1,014.1
+     - ``SDFHxN`` less ``DFFHQNxN``, summed over the flops
+   * - Cells at the end
+     - 10,546.9
+     - Sum of the three rows above
+   * - Macros
+     - 8,047.9
+     - The ten SRAMs
+   * - Core needed
+     - 32,622.6
+     - (10,546.9 + 8,047.9) / 0.57
+
+The aspect is chosen for the macro stack. The west column keeps the L's stack
+whole: the two pixel-buffer banks with their channel reach 110.9 um above the
+core's south edge, and the two above-row banks (84 um) with their halos stand on
+top, so the core must be at least 197.1 um high. A height over width of 1.20
+(width over height 0.833) makes the derived core 198.18 um high, just enough.
+A squarer die would have needed the above-row banks on the north edge and the
+color cache as two back-to-back pairs on the east edge. That choice was left
+out, because the stacked west column is the one that routed in the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 166.86 x 200.34 um, 33,428.7 um2 (the L's bounding box: 46,980 um2)
+   * - Core
+     - (1.08, 1.08) to (165.78, 199.26), 32,640.2 um2, 57.0% filled by the
+       cells and macros expected
+   * - Utilization, routed
+     - 58.3% of the core, 58.0% without the spare cells (R37)
+
+The outline is frozen in ``flow/settings_l4.tcl`` (``die_size``) after the
+first full pass, and becomes the derivative's ``die_area_um2`` goal.
+
+Macros and channels
+^^^^^^^^^^^^^^^^^^^
+
+The macro script is the block's. In a rectangle the notch's corner is the die's
+north-east corner, so the color cache and the output FIFO line up against the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Orientation
+     - Lower-left corners (um)
+     - Pins face
+   * - Pixel buffer, banks 0 and 1
+     - MY
+     - (19.44, 1.10), (19.44, 64.13)
+     - East, to the lanes
+   * - Above-row palettes, banks 0 and 1
+     - MY
+     - (1.30, 115.25), (32.40, 115.25)
+     - East, to the seeder
+   * - Color cache, banks 0 to 3
+     - MY, R0, MY, R0
+     - (103.68, 157.25), (126.14, 157.25), (134.78, 157.25), (157.25,
+       157.25)
+     - Each pair faces its channel
+   * - Output FIFO, banks 0 and 1
+     - R0
+     - (149.04, 133.49), (149.04, 109.73)
+     - West, to the packer
+
+Each channel is derived from the pins that it serves. A channel faced by
+pins holds the registers at those pins and carries their wires on M5. At
+14.04 um it has about 10 um of rows and some 290 M5 tracks at 0.048 um, against
+the 267 pins of an above-row bank and the 150 of two color-cache banks, so the
+above-row channel and the two color-cache channels keep 14.04 um. The
+pixel-buffer channel keeps 16.2 um, because the ingress write data (some 700
+nets) crosses bank 0 there on M2 and M4 beside bank 0's 523 pins. The ingress
+column keeps 18.36 um for its 1,077 instances (beat registers and write skid).
+The output-FIFO banks face the open core, stand two halos apart, and need no
+channel of their own. Halos are 2.16 um beside a macro and 1.08 um above and
+below, as in the block.
+
+Pins and spare cells
+^^^^^^^^^^^^^^^^^^^^
+
+The pins are placed afresh on the block's layers, at least four tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge and layers
+     - Range
+   * - ``pix_*``
+     - 253
+     - West, M4 and M6
+     - Along the pixel-buffer stack, 1.08 to 110.93 um
+   * - ``syn_*``
+     - 68
+     - East, M4 and M6, one group
+     - The 24 um below the output FIFO banks, 84.65 to 108.65 um
+   * - ``reg_*``
+     - 75
+     - South, M5 and M7
+     - 5 to 60 um west of the middle
+   * - ``clk``, ``rst_n``
+     - 2
+     - South, M7 and M5
+     - Within 3 um of the middle
+   * - ``scan_*``
+     - 36
+     - South, M5 and M7
+     - 5 to 60 um east of the middle
+
+Spare groups follow the block's density, one group of 15 cells for each 600 um2
+of core (``spare_core_per_group``), a quarter of them over the field: 54 groups
+(41 by unit, 13 over the field), 810 cells.
+
+.. image:: ../runs/layout_l4.png
+   :alt: Four-lane derivative, final layout of R37: ingress and pixel buffer on the west
+         edge, above-row store in the north-west, lanes and accumulators in
+         the middle, coder with the color cache and output FIFO on the east
+         edge

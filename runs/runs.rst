@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run is at full size, eight lanes, with 4 threads, and repeats exactly at
-that thread count. Slack is in ps, at SS for setup and FF for hold, from the
-flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
+that thread count, but for R36 to R38, which are the four-lane derivative
+``pcc_l4`` at 666.7 ps in ``build/l4``. Slack is in ps, at SS for setup and FF
+for hold, from the flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
 where the row says so. Overflow counts global-routing edges over the adjusted
 capacity. DRC counts the router's markers in the final stage. Area is the
 standard-cell area in um2, fillers and taps left out.
@@ -526,6 +527,51 @@ standard-cell area in um2, fillers and taps left out.
      - 0 (sign-off routing and DRC)
      - 13,758
      - ``r31_r35_speed_grade.rst``
+   * - R36
+     - cefedb7
+     - four-lane trial synthesis, flat and with the modules kept, against
+       eight lanes at the same clock: 56,251 cells, 8,588 um2, SLVT 5.3%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,588
+     - ``r36_r38_derivative.rst``
+   * - R37
+     - cefedb7
+     - ``make l4`` to GDS in the derived rectangle (166.86 x 200.34 um),
+       placed +18.5; path classes, power, metrics, SRAM clock, views
+     - +5.1
+     - 0
+     - +10.0
+     - 1 (free tracks on it)
+     - 0
+     - 10,839
+     - ``r36_r38_derivative.rst``
+   * - R38
+     - cefedb7
+     - whole sign-off of ``pcc_l4`` on R37's layout: SIGNOFF FAIL, 28
+       passed, failed only ``record``
+     - +10.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 10,839
+     - ``r36_r38_derivative.rst``
+   * - C10
+     - 497f22d
+     - CI on a clean checkout, empty HOME: releases 1.0, 1.1, 2.0 and 3.0
+       held to their digests, the derivative to GDS with its floorplan
+       check: passes in 10 min 36 s
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r36_r38_derivative.rst``
 
 Own measurements
 ----------------
