@@ -42,6 +42,15 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# The locked bench again at four lanes with the cache run's stimulus drawn from other seeds
+# Sign-off's control draw at four lanes left mutant 108 (result buffer 0 marking the cache hits written for
+# buffer 1) alive under the locked runs; the cache run with seeds 2 and 3 fails on it and passes on the design.
+[[extra_bench]]
+top = "pcc_tb"
+files = ["rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram7_256x32.sv", "rtl/macros/fakeram7_128x64.sv", "model/pcc_model.sv", "tb/pcc_decoder.sv", "tb/pcc_scoreboard.sv", "tb/pcc_stimulus.sv", "tb/pcc_tb.sv"]
+defines = ["PCC_LANES=4"]
+plusargs = ["+test=cache +seed=2", "+test=cache +seed=3"]
+
 # Scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
