@@ -537,7 +537,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - n/a
      - 8,588
-     - ``r36_r38_derivative.rst``
+     - ``r36_r39_derivative.rst``
    * - R37
      - cefedb7
      - ``make l4`` to GDS in the derived rectangle (166.86 x 200.34 um),
@@ -548,7 +548,7 @@ standard-cell area in um2, fillers and taps left out.
      - 1 (free tracks on it)
      - 0
      - 10,839
-     - ``r36_r38_derivative.rst``
+     - ``r36_r39_derivative.rst``
    * - R38
      - cefedb7
      - whole sign-off of ``pcc_l4`` on R37's layout: SIGNOFF FAIL, 28
@@ -559,7 +559,19 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 0 (sign-off routing and DRC)
      - 10,839
-     - ``r36_r38_derivative.rst``
+     - ``r36_r39_derivative.rst``
+   * - R39
+     - a9a6dae
+     - ``pcc_l4`` with the locked bench's ``cache`` run at seeds 2 and 3 as an
+       extra bench: lock, design, bench, coverage and mutants pass, control
+       19 of 20 (mutant 108 caught by seed 3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r36_r39_derivative.rst``
    * - C10
      - 497f22d
      - CI on a clean checkout, empty HOME: releases 1.0, 1.1, 2.0 and 3.0
@@ -571,7 +583,7 @@ standard-cell area in um2, fillers and taps left out.
      - n/a
      - 136
      - 14,012
-     - ``r36_r38_derivative.rst``
+     - ``r36_r39_derivative.rst``
 
 Own measurements
 ----------------

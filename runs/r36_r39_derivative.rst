@@ -1,4 +1,4 @@
-R36 to R38: four-lane derivative, first pass
+R36 to R39: four-lane derivative, first pass
 ============================================
 
 The derivative ``pcc_l4`` is release 3.0's RTL with ``PCC_LANES`` at 4, at
@@ -244,11 +244,28 @@ draws are left for the second pass.
 The control draw left mutant 108 beside the known 102:
 ``u_coder.u_buffer.hit_write_buffer`` stuck at 0 in ``g_buffer[0].hit_here``,
 so result buffer 0 also marks the cache hits that the escape coder writes for
-buffer 1. At eight lanes the bench catches it. At four lanes a block arrives
-every 96 cycles, and the escape coder may finish with buffer 0 before it marks
-hits for buffer 1, but that the schedule can never show the fault at a port is
-not proved. The bench is locked, so the survivor stays listed, and a proof or a
-reason is left for the second pass.
+buffer 1. At eight lanes the locked bench catches it.
+
+R39: a better test for mutant 108
+---------------------------------
+
+The mutant is observable at four lanes. Sign-off's mutant bench, run by hand
+with mutant 108 switched in, failed 30 of 240 runs of the locked bench's tests
+at other seeds, all of them ``cache`` runs (seeds 2 to 40, 30 of 39), while the
+design passed the same runs. ``signoff/pcc_l4.toml`` now gives the locked
+bench's ``cache`` run with seeds 2 and 3 as an extra bench at four lanes.
+``signoff run signoff/pcc_l4.toml --only lock,design,bench,coverage,mutants``
+(6 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 362 s
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 102 (control): rtl/pcc_scheduler.sv:214: u_engine.scheduler.candidate_clear inverted
+    all 100 % (at least 85), 30 of 30 caught
+    control 95 % (at least 70), 19 of 20 caught
+    108,control,caught,"pcc_tb.test=cache,seed=3"
+
+Sign-off counts an extra bench only outside a release, so the locked bench's
+18 of 20 binds at a release.
 
 C10: clean clone
 ----------------
