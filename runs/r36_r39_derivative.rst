@@ -286,7 +286,9 @@ had the same sha256 (f5791c0c...) as R37's, and the floorplan check and its
 seven planted faults gave the same lines as in R37. The staged source trees of
 releases 1.0, 1.1 and 2.0 read the project's make files without the
 derivative's design file, and printed a harmless error for it five times; the
-make file reads that file only where it exists since then.
+make file reads that file only where it exists since then. C11 repeated
+``.ci/run`` on a clean clone of commit ec54938 with that change: it passed in
+9 minutes 55 seconds with the same four digest lines and no such error.
 
 Not checked in this pass: the routed-layout, notch and footprint checks,
 which are written for the L, and the project's own scan shift simulation and

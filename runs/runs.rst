@@ -584,6 +584,18 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r36_r39_derivative.rst``
+   * - C11
+     - ec54938
+     - CI on a clean checkout, empty HOME: releases 1.0, 1.1, 2.0 and 3.0
+       held to their digests, the derivative to GDS with its floorplan
+       check: passes in 9 min 55 s
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r36_r39_derivative.rst``
 
 Own measurements
 ----------------
