@@ -935,7 +935,7 @@ a die of width W and height aW.
      - 8,047.9
      - The ten SRAMs
    * - Core needed
-     - 32,622.6
+     - 32,622.5
      - (10,546.9 + 8,047.9) / 0.57
 
 The aspect is chosen for the macro stack. The west column keeps the L's stack

@@ -290,6 +290,15 @@ make file reads that file only where it exists since then. C11 repeated
 ``.ci/run`` on a clean clone of commit ec54938 with that change: it passed in
 9 minutes 55 seconds with the same four digest lines and no such error.
 
+The block's own checks whose scripts this pass changed were run again on
+release 3.0's layout in the working tree (``build/pcc``, R32's digest):
+``views-release`` (the views equal ``views_r3/``, ``diff -r`` empty),
+``lef-footprint`` and its fault, ``metrics`` (30 passed) and its faults,
+``power`` (idle 1.080 mW, full 55.810 mW of standard cells at TT, as in R32)
+and its seven faults, ``sram-clock`` and ``pin-table`` (no change to the
+integration notes' pin table). All passed. CI ran the floorplan and routed
+layout checks with their faults.
+
 Not checked in this pass: the routed-layout, notch and footprint checks,
 which are written for the L, and the project's own scan shift simulation and
 equivalence proof on the derivative (sign-off's ``equiv``, ``lvs`` and
