@@ -18,7 +18,9 @@ module pcc_above_store
   output logic [ENTRIES-1:0]                    seed_valid
 );
 
+`ifndef PCC_WIDE_SRAMS
   localparam int BANK_ENTRIES = ENTRIES / 2;
+`endif
 
   logic [255:0] column_valid;
   logic         column_clock;
@@ -47,6 +49,35 @@ module pcc_above_store
     end
   end
 
+`ifdef PCC_WIDE_SRAMS
+  // Every entry with its valid flag in one word: entry e at bits 30e to 30e+29, its flag at bit 240+e, the
+  // top eight bits zero
+  logic [255:0] write_data;
+  logic [255:0] read_data;
+
+  always_comb begin
+    write_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_data[e*PIXEL_BITS +: PIXEL_BITS] = write_entry[e];
+      write_data[ENTRIES*PIXEL_BITS + e] = write_valid[e];
+    end
+  end
+
+  pcc_sram_256x256 store (
+    .clk   (clk),
+    .scan_en(scan_en),
+    .enable(read | write),
+    .write (write),
+    .addr  (write ? write_column : read_column),
+    .wdata (write_data),
+    .rdata (read_data)
+  );
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign seed_entry[e] = read_data[e*PIXEL_BITS +: PIXEL_BITS];
+    assign seed_valid[e] = read_data[ENTRIES*PIXEL_BITS + e] & column_hit;
+  end
+`else
   // Entries 0 to 3 in bank 0, 4 to 7 in bank 1, each with its valid flags
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [127:0] write_data;
@@ -75,6 +106,8 @@ module pcc_above_store
       assign seed_valid[b*BANK_ENTRIES + e] = read_data[BANK_ENTRIES*PIXEL_BITS + e] & column_hit;
     end
   end
+
+`endif
 
   // Reads and writes never meet
   read_write_apart: assert property (@(posedge engine_clock) disable iff (core_rst_n !== 1'b1)

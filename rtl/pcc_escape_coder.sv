@@ -35,7 +35,9 @@ module pcc_escape_coder
   output logic                  busy
 );
 
+`ifndef PCC_WIDE_SRAMS
   localparam int BANKS = 4;
+`endif
 
   typedef enum logic [1:0] {
     IDLE,
@@ -286,10 +288,20 @@ module pcc_escape_coder
   endfunction
 
   // Decide the hit
+`ifdef PCC_WIDE_SRAMS
+  // Macro by index bit 1, half-word by bit 0
+  logic [63:0] read_data [2];
+  logic [31:0] bank_data;
+  logic [31:0] sibling_data;
+  logic        hit;
+  assign bank_data = read_data[decide_bank[1]][decide_bank[0]*32 +: 32];
+  assign sibling_data = read_data[decide_bank[1]][!decide_bank[0]*32 +: 32];
+`else
   logic [31:0] read_data [BANKS];
   logic [31:0] bank_data;
   logic        hit;
   assign bank_data = read_data[decide_bank];
+`endif
   assign hit = (decide_select != '0) ? forward_color == decide_color : bank_data == cache_entry(decide_color);
 
   logic outcome_clk;
@@ -307,6 +319,16 @@ module pcc_escape_coder
       table_miss[decide_slot] <= !hit;
     end
   end
+
+`ifdef PCC_WIDE_SRAMS
+  // Keep the other half-word of each escape's word as its lookup read it
+  logic [31:0] table_sibling [ENTRIES];
+  always_ff @(posedge outcome_clk) begin
+    if (!start) begin
+      table_sibling[decide_slot] <= sibling_data;
+    end
+  end
+`endif
 
   // Report hits from a register, since the decision ends late in its cycle
   logic hit_found;
@@ -331,6 +353,74 @@ module pcc_escape_coder
   assign escapes_done = last_decided || (start && !lookups);
   assign escapes_done_buffer = pointer;
 
+`ifdef PCC_WIDE_SRAMS
+  // Macro by index bit 1, half-word by bit 0, word by bits 9:2
+  // A miss writes its whole word. The other half-word carries the entry of the latest earlier miss of the
+  // block at the sibling index (bit 0 inverted), which was written before it, or where there is none the
+  // half-word that its own lookup read, which no write of the block has changed since.
+  logic [9:0]  write_index;
+  logic [9:0]  sibling_index;
+  logic [ENTRIES-2:0] merge_select;
+  logic [PIXEL_BITS-1:0] merge_color;
+  logic [31:0] other_half;
+  logic [63:0] write_data;
+  assign write_index = table_index[write_counter];
+  assign sibling_index = {write_index[9:1], !write_index[0]};
+  always_comb begin
+    merge_select = '0;
+    for (int j = 0; j < ENTRIES - 1; j++) begin
+      if (j < int'(write_counter) && table_miss[j] && table_index[j] == sibling_index) begin
+        merge_select = '0;
+        merge_select[j] = 1'b1;
+      end
+    end
+  end
+  always_comb begin
+    merge_color = '0;
+    for (int j = 0; j < ENTRIES - 1; j++) begin
+      if (merge_select[j]) begin
+        merge_color = merge_color | table_color[j];
+      end
+    end
+  end
+  assign other_half = (merge_select != '0) ? cache_entry(merge_color) : table_sibling[write_counter];
+  always_comb begin
+    if (phase == SWEEP) begin
+      write_data = 64'd0;
+    end else if (write_index[0]) begin
+      write_data = {cache_entry(table_color[write_counter]), other_half};
+    end else begin
+      write_data = {other_half, cache_entry(table_color[write_counter])};
+    end
+  end
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic       macro_read;
+    logic       macro_write;
+    logic       macro_sweep;
+    logic [7:0] macro_address;
+    assign macro_read = lookup_valid && index[1] == m[0];
+    assign macro_write = write_now && table_miss[write_counter] && write_index[1] == m[0];
+    assign macro_sweep = phase == SWEEP && core_rst_n;
+    always_comb begin
+      if (phase == SWEEP) begin
+        macro_address = sweep_address;
+      end else if (lookup_valid) begin
+        macro_address = index[9:2];
+      end else begin
+        macro_address = write_index[9:2];
+      end
+    end
+    pcc_sram_256x64 u_cache (
+      .clk   (sram_clk),
+      .scan_en(scan_en),
+      .enable(macro_read || macro_write || macro_sweep),
+      .write (macro_write || macro_sweep),
+      .addr  (macro_address),
+      .wdata (write_data),
+      .rdata (read_data[m])
+    );
+  end
+`else
   // Bank by index bits 1:0, address by bits 9:2
   logic [31:0] write_data;
   assign write_data = (phase == SWEEP) ? 32'd0 : cache_entry(table_color[write_counter]);
@@ -361,6 +451,8 @@ module pcc_escape_coder
       .rdata (read_data[b])
     );
   end
+
+`endif
 
   assign sweeping = phase == SWEEP;
   assign busy = phase != IDLE || quantize_valid || lookup_valid || delay_valid || decide_valid || hit_found || last_decided;
