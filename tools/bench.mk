@@ -8,16 +8,20 @@ BENCH_JOBS ?= 4
 BENCH_TIMEOUT_S ?= 60
 CELL_MODELS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# The design file whose RTL, bench files, bench defines and run list the bench takes (the block's by default)
+BENCH_DESIGN ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join($(1)))')
 BENCH_RTL := $(call design_field,d["files"])
+BENCH_DEFINES := $(call design_field,d["bench"].get("defines", []))
 BENCH_SOURCES := $(call design_field,d["bench"]["files"])
 BENCH_PERIOD_NS := $(call design_field,[str(d["clocks"][0]["period_ns"])])
-BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 # Bench compiled by the simulator in its Verilator form, with the lane count of the target's name (bench-lanes4, bench-lanes8)
 VERILATE = poppy verilate --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --output-groups 4 --output-split-cfuncs 1000 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module pcc_tb -o bench $(addprefix -v ,$(CELL_MODELS))
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module pcc_tb -o bench $(addprefix -v ,$(CELL_MODELS)) \
+  $(addprefix -D,$(BENCH_DEFINES))
 
 .PHONY: bench-lanes4 bench-lanes8 fourstate fourstate-fault
 .PRECIOUS: $(BENCH_DIR)/lanes%/obj/bench
@@ -28,7 +32,7 @@ $(BENCH_DIR)/lanes%/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) tools/bench.mk
 	@$(VERILATE) -DPCC_LANES=$* --Mdir $(BENCH_DIR)/lanes$*/obj $(BENCH_RTL) $(BENCH_SOURCES) \
 	  > $(BENCH_DIR)/lanes$*/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/lanes$*/build.log; exit 1; }
 
-bench-lanes4 bench-lanes8: bench-lanes%: $(BENCH_DIR)/lanes%/obj/bench tests/run_bench.sh design.json
+bench-lanes4 bench-lanes8: bench-lanes%: $(BENCH_DIR)/lanes%/obj/bench tests/run_bench.sh $(BENCH_DESIGN)
 	@$(BENCH_PLUSARGS) | tests/run_bench.sh $< $(BENCH_DIR)/lanes$*/runs $(BENCH_JOBS) $(BENCH_PERIOD_NS) $(BENCH_TIMEOUT_S)
 
 # Four-state reset check on the RTL, with the kit's cell models
