@@ -10,8 +10,14 @@ proc macros_of {cell} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 set pixel_buffer [macros_of fakeram7_64x256]
-set above_row [macros_of fakeram_256x128]
-set color_cache [macros_of fakeram7_256x32]
+# The memory derivative has one above-row macro and two color-cache macros (memory_set wide)
+if {[info exists memory_set] && $memory_set eq "wide"} {
+    set above_row [macros_of fakeram7_256x256]
+    set color_cache [macros_of fakeram_256x64]
+} else {
+    set above_row [macros_of fakeram_256x128]
+    set color_cache [macros_of fakeram7_256x32]
+}
 set output_fifo [macros_of fakeram7_128x64]
 
 # Place one macro by its lower-left corner, on the grid of the M4 pins
@@ -74,12 +80,21 @@ foreach inst $above_row {
 # Each channel is faced by two banks, the east one mirrored, and holds their lookup and forwarding
 # registers. The last bank stands with its back to the notch.
 set x $notch_left
-set orientations {MY R0 MY R0}
-for {set bank 3} {$bank >= 0} {incr bank -1} {
-    set inst [lindex $color_cache $bank]
-    put_macro $inst [expr {$x - [macro_width $inst]}] [expr {$core_top - [macro_height $inst]}] [lindex $orientations $bank] down down
-    set x [macro_left $inst]
-    if {$bank == 3 || $bank == 1} { set x [expr {$x - $channel_color_cache}] }
+if {[llength $color_cache] == 4} {
+    set orientations {MY R0 MY R0}
+    for {set bank 3} {$bank >= 0} {incr bank -1} {
+        set inst [lindex $color_cache $bank]
+        put_macro $inst [expr {$x - [macro_width $inst]}] [expr {$core_top - [macro_height $inst]}] [lindex $orientations $bank] down down
+        set x [macro_left $inst]
+        if {$bank == 3 || $bank == 1} { set x [expr {$x - $channel_color_cache}] }
+    }
+} else {
+    # Two wide macros take the span of the four, each facing a channel of its own on its west side
+    for {set bank 1} {$bank >= 0} {incr bank -1} {
+        set inst [lindex $color_cache $bank]
+        put_macro $inst [expr {$x - [macro_width $inst]}] [expr {$core_top - [macro_height $inst]}] R0 down down
+        set x [expr {[macro_left $inst] - $channel_color_cache}]
+    }
 }
 set color_cache_bottom [expr {$core_top - [macro_height [lindex $color_cache 0]]}]
 

@@ -7,7 +7,8 @@ IDLE_ACTIVITY ?= $(POWER_DIR)/idle/activity.saif
 IDLE_ACCESS_ACTIVITY ?= $(POWER_DIR)/partial/activity.saif
 IDLE_FAULT_DIR = $(POWER_DIR)/idle_fault
 IDLE_RUN = python3 scripts/idle_activity.py $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS))
-IDLE_LIMITS = --scope pcc_tb/dut --clock clk --macros 10
+IDLE_MACROS ?= 10
+IDLE_LIMITS = --scope pcc_tb/dut --clock clk --macros $(IDLE_MACROS)
 
 .PHONY: idle-activity idle-activity-fault
 

@@ -9,10 +9,12 @@ VIEW_STEP := python3 scripts/views_step.py
 VIEW_STA := sta -no_splash -exit
 VIEW_OPENROAD := openroad -no_splash -exit
 
-# Project constraints of a mode: the func mode's are the build's own
+# Project constraints of a mode: the func mode's are the build's own, and a derivative may name its own
+# shift and capture files (SDC_SHIFT, SDC_CAPTURE)
 # The Makefile sets SDC_FUNC after this file is read, so a prerequisite list, expanded at once, takes
 # the block's file when the command line names none.
-view_project_sdc = $(if $(filter func,$(1)),$(or $(SDC_FUNC),constraints/func.sdc),constraints/$(1).sdc)
+view_mode_sdc = $(or $(if $(filter shift,$(1)),$(SDC_SHIFT)),$(if $(filter capture,$(1)),$(SDC_CAPTURE)),constraints/$(1).sdc)
+view_project_sdc = $(if $(filter func,$(1)),$(or $(SDC_FUNC),constraints/func.sdc),$(call view_mode_sdc,$(1)))
 
 # Die outline that the layout settings name, L or rectangle
 VIEW_OUTLINE = $(if $(shell grep '^set outline_shape rectangle' $(or $(FLOW_SETTINGS),flow/settings.tcl)),rectangle,L)

@@ -47,6 +47,18 @@ set classes {
     {other "" {{end *}}}
 }
 
+# SRAM classes of the memory derivative, ahead of the other SRAM inputs
+# The above-row macro's inputs carry both its read issue and its write; its read registers launch the seed.
+set wide_memories [llength [lsearch -all -inline [lmap inst [[odb::get_block] getInsts] { [$inst getMaster] getName }] fakeram7_256x256]]
+if {$wide_memories} {
+    set position [lsearch -index 0 $classes sram_inputs]
+    set classes [linsert $classes $position \
+        {above_row_write "" {{end *store.store.u_macro/*}}} \
+        {above_row_read "" {{from *store.store.rdata*}}} \
+        {cache_write_data "" {{end *g_macro*.u_cache.u_macro/wd_in*}}} \
+        {cache_read_to_hit "" {{from *g_macro*.u_cache.rdata*}}}]
+}
+
 proc class_of {path_end classes} {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
@@ -72,6 +84,7 @@ proc class_of {path_end classes} {
                 crossing { if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} { return $name } }
                 end_macro { if {$end_macro} { return $name } }
                 end { if {[string match $pattern $end_name]} { return $name } }
+                from { if {[string match $pattern $start_name]} { return $name } }
             }
         }
     }
