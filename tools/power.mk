@@ -26,6 +26,8 @@ power_marker_partial = partial_start_ns
 power_marker_workload = full_load_start_ns
 
 # Liberty of every threshold flavour at one corner, then the SRAM views
+# The macro list is the build's (MACROS), or the block's where this file runs alone.
+POWER_MACROS = $(or $(MACROS),fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64)
 # The SRAM views exist at the typical corner only, so every corner reads those.
 POWER_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 POWER_LIB_DIR = $(POWER_PLATFORM)/lib/NLDM
@@ -35,7 +37,7 @@ power_libs = $(foreach vt,RVT LVT SLVT,\
   $(POWER_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(POWER_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(POWER_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(POWER_LIB_DIR)/$(macro).lib)
+  $(foreach macro,$(POWER_MACROS),$(POWER_LIB_DIR)/$(macro).lib)
 POWER_LIBS_TT = $(call power_libs,TT)
 POWER_LIBS_SS = $(call power_libs,SS)
 POWER_LIBS_FF = $(call power_libs,FF)
