@@ -295,7 +295,7 @@ module pcc_escape_coder
   logic [31:0] sibling_data;
   logic        hit;
   assign bank_data = read_data[decide_bank[1]][decide_bank[0]*32 +: 32];
-  assign sibling_data = read_data[decide_bank[1]][!decide_bank[0]*32 +: 32];
+  assign sibling_data = read_data[decide_bank[1]][(!decide_bank[0])*32 +: 32];
 `else
   logic [31:0] read_data [BANKS];
   logic [31:0] bank_data;
@@ -321,11 +321,42 @@ module pcc_escape_coder
   end
 
 `ifdef PCC_WIDE_SRAMS
-  // Keep the other half-word of each escape's word as its lookup read it
-  logic [31:0] table_sibling [ENTRIES];
+  // Find the latest earlier miss of the block at the sibling index (bit 0 inverted)
+  // Every earlier escape is decided by the time this one is, so the search runs at the decision and the
+  // write takes the other half-word from a register, as the entry itself.
+  logic [9:0]            decide_index;
+  logic [9:0]            sibling_index;
+  logic [ENTRIES-2:0]    merge_select;
+  logic [PIXEL_BITS-1:0] merge_color;
+  logic [31:0]           other_half;
+  assign decide_index = table_index[decide_slot];
+  assign sibling_index = {decide_index[9:1], !decide_index[0]};
+  always_comb begin
+    merge_select = '0;
+    for (int j = 0; j < ENTRIES - 1; j++) begin
+      if (j < int'(decide_slot) && table_miss[j] && table_index[j] == sibling_index) begin
+        merge_select = '0;
+        merge_select[j] = 1'b1;
+      end
+    end
+  end
+  always_comb begin
+    merge_color = '0;
+    for (int j = 0; j < ENTRIES - 1; j++) begin
+      if (merge_select[j]) begin
+        merge_color = merge_color | table_color[j];
+      end
+    end
+  end
+  assign other_half = (merge_select != '0) ? cache_entry(merge_color) : sibling_data;
+
+  // Keep the other half-word that each escape's write carries
+  // It is the latest earlier miss's entry, or the half-word that its own lookup read, which no write of the
+  // block can have changed, since the block writes only after all its lookups.
+  logic [31:0] table_other [ENTRIES];
   always_ff @(posedge outcome_clk) begin
     if (!start) begin
-      table_sibling[decide_slot] <= sibling_data;
+      table_other[decide_slot] <= other_half;
     end
   end
 `endif
@@ -355,42 +386,19 @@ module pcc_escape_coder
 
 `ifdef PCC_WIDE_SRAMS
   // Macro by index bit 1, half-word by bit 0, word by bits 9:2
-  // A miss writes its whole word. The other half-word carries the entry of the latest earlier miss of the
-  // block at the sibling index (bit 0 inverted), which was written before it, or where there is none the
-  // half-word that its own lookup read, which no write of the block has changed since.
+  // A miss writes its whole word, its own entry in one half and the kept other half-word in the other.
   logic [9:0]  write_index;
-  logic [9:0]  sibling_index;
-  logic [ENTRIES-2:0] merge_select;
-  logic [PIXEL_BITS-1:0] merge_color;
-  logic [31:0] other_half;
+  logic [31:0] write_other;
   logic [63:0] write_data;
   assign write_index = table_index[write_counter];
-  assign sibling_index = {write_index[9:1], !write_index[0]};
-  always_comb begin
-    merge_select = '0;
-    for (int j = 0; j < ENTRIES - 1; j++) begin
-      if (j < int'(write_counter) && table_miss[j] && table_index[j] == sibling_index) begin
-        merge_select = '0;
-        merge_select[j] = 1'b1;
-      end
-    end
-  end
-  always_comb begin
-    merge_color = '0;
-    for (int j = 0; j < ENTRIES - 1; j++) begin
-      if (merge_select[j]) begin
-        merge_color = merge_color | table_color[j];
-      end
-    end
-  end
-  assign other_half = (merge_select != '0) ? cache_entry(merge_color) : table_sibling[write_counter];
+  assign write_other = table_other[write_counter];
   always_comb begin
     if (phase == SWEEP) begin
       write_data = 64'd0;
     end else if (write_index[0]) begin
-      write_data = {cache_entry(table_color[write_counter]), other_half};
+      write_data = {cache_entry(table_color[write_counter]), write_other};
     end else begin
-      write_data = {other_half, cache_entry(table_color[write_counter])};
+      write_data = {write_other, cache_entry(table_color[write_counter])};
     end
   end
   for (genvar m = 0; m < 2; m++) begin : g_macro

@@ -30,12 +30,12 @@ FAULTS = {
                         ".enable (bank_write[bank]),"),
     # The other half-word comes from the macro's read register as it stands at the write
     "stale_half_word": ("rtl/pcc_escape_coder.sv",
-                        "assign other_half = (merge_select != '0) ? cache_entry(merge_color) : table_sibling[write_counter];",
-                        "assign other_half = read_data[write_index[1]][!write_index[0]*32 +: 32];"),
+                        "assign write_other = table_other[write_counter];",
+                        "assign write_other = read_data[write_index[1]][(!write_index[0])*32 +: 32];"),
     # The other half-word is always the one read at the escape's own lookup
     "own_lookup_half": ("rtl/pcc_escape_coder.sv",
-                        "assign other_half = (merge_select != '0) ? cache_entry(merge_color) : table_sibling[write_counter];",
-                        "assign other_half = table_sibling[write_counter];"),
+                        "assign other_half = (merge_select != '0) ? cache_entry(merge_color) : sibling_data;",
+                        "assign other_half = sibling_data;"),
     # The own entry goes to the half of the sibling index
     "wrong_half_select": ("rtl/pcc_escape_coder.sv",
                           "end else if (write_index[0]) begin",
@@ -63,8 +63,8 @@ FAULTS = {
     # earlier miss at that index or, where there is none, the half-word that the own lookup read, so the
     # merge writes the same entry either way.
     "merge_from_hit": ("rtl/pcc_escape_coder.sv",
-                       "if (j < int'(write_counter) && table_miss[j] && table_index[j] == sibling_index) begin",
-                       "if (j < int'(write_counter) && table_index[j] == sibling_index) begin"),
+                       "if (j < int'(decide_slot) && table_miss[j] && table_index[j] == sibling_index) begin",
+                       "if (j < int'(decide_slot) && table_index[j] == sibling_index) begin"),
     # The read register of a cache macro takes the macro's pins in the read cycle itself, a read too early
     "sram_same_cycle_read": ("rtl/pcc_sram_256x64.sv",
                              ".enable     (read_issued),",
