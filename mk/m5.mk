@@ -146,10 +146,11 @@ r5-check:
 	@test -f $(R5_DIGEST) || { echo "FAIL r5: $(R5_DIGEST) is missing, release 5.0 has no recorded final DEF"; exit 1; }
 	$(call digest_check,$(M5_DIR),$(R5_DIGEST),r5,5.0)
 
-# Continuous integration: the derivative to GDS, the floorplan check with its faults, the placed path
-# classes, and the directed cache cases
+# Continuous integration: the locked bench with the derivative's define, the directed cache cases and their
+# plants, the derivative to GDS, the floorplan check with its faults and the placed path classes
 .PHONY: ci-m5
 ci-m5:
+	$(MAKE) --no-print-directory m5-bench cache-cases cache-plants
 	$(MAKE) --no-print-directory m5
 	$(MAKE) --no-print-directory m5-check-floorplan m5-path-classes
 
@@ -175,3 +176,17 @@ signoff-m5: gds eco1 r2 l4 m5 m5-views
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-m5: FAIL$$failed"; exit 1; fi; \
 	echo "signoff-m5: PASS the sign-off of pcc_m5 and every own check"
+
+# Congestion map of the global route, over the whole die and beside the above-row macro's pin edge
+# CONGESTION_AREA is the window in um (x0 y0 x1 y1).
+CONGESTION_AREA ?= 20 110 80 211.68
+.PHONY: congestion-map m5-congestion-map
+congestion-map: $(BUILD_DIR)/7_global_route.odb scripts/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION_SETTINGS=$(FLOW_SETTINGS) CONGESTION_DEF=$(BUILD_DIR)/7_global_route.def \
+	  CONGESTION_REPORT=$(BUILD_DIR)/congestion_map.rpt CONGESTION_PNG=$(abspath $(BUILD_DIR))/congestion.png \
+	  CONGESTION_AREA="$(CONGESTION_AREA)" CONGESTION_WINDOW_PNG=$(abspath $(BUILD_DIR))/congestion_window.png \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/congestion_map.tcl > $(BUILD_DIR)/congestion_map.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/congestion_map.log; exit 1; }
+	@grep "^Wrote" $(BUILD_DIR)/congestion_map.log
+m5-congestion-map:
+	$(M5_MAKE) congestion-map

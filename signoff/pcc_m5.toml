@@ -20,6 +20,12 @@ start = "$parent/9_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 5.0 replaces release 2.0 in its parent with the same abstract footprint and port budgets"
 
+# The kit's LEFs, and those of the two macros that release 2.0 has and the derivative drops
+# Frozen reads release 2.0's DEF with the level's LEFs, and without the dropped macros' views it stops on
+# their instances. Nothing in the derivative refers to them.
+[platform]
+lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef", "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_m5.sdc"]
@@ -85,3 +91,8 @@ reason = "status bits, the core's reset and the Gray-coded DROPPED count into re
 scheme = "qualified"
 from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
+
+# Views that a parent integrates, as make m5-views-commit copied them from the final layout
+[[rebuilt]]
+committed = "views_m5/*"
+built = "$layout/views/release/*"
