@@ -222,7 +222,7 @@ l4-drc-windows: scripts/drc_windows.py
 
 
 # Picture of the static drop from sign-off's IR reports
-# DROP_PANELS names each panel as NET=CSV, from a sign-off run's ir folder.
+# DROP_PANELS names each panel as [TITLE@]NET=CSV, from a sign-off run's ir folder.
 DROP_MAP ?= $(L4_DIR)/drop_map.png
 .PHONY: l4-drop-map
 l4-drop-map: scripts/drop_map.py

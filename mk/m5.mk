@@ -190,3 +190,16 @@ congestion-map: $(BUILD_DIR)/7_global_route.odb scripts/congestion_map.tcl
 	@grep "^Wrote" $(BUILD_DIR)/congestion_map.log
 m5-congestion-map:
 	$(M5_MAKE) congestion-map
+
+# Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
+.PHONY: m5-drc-windows
+m5-drc-windows:
+	$(M5_MAKE) drc-windows DRC_RUNS="$(DRC_RUNS)"
+
+# Picture of the static drop from sign-off's IR reports, a titled panel a net
+# DROP_PANELS names each panel as TITLE@NET=CSV, from a sign-off run's ir folder.
+M5_DROP_MAP ?= $(M5_DIR)/drop_map.png
+.PHONY: m5-drop-map
+m5-drop-map: scripts/drop_map.py
+	python3 scripts/drop_map.py --def $(M5_DIR)/9_final.def --lef $(foreach m,$(M5_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	  --out $(M5_DROP_MAP) --full-scale 18 $(DROP_PANELS)
