@@ -201,7 +201,7 @@ ci-function: signoff-function
 
 ci:
 	$(MAKE) -j4 ci-function ci-layout ci-eco r2 ci-l4 ci-m5
-	@echo "ci: function, layout, metal revision, the digests of releases 1.0, 1.1, 2.0, 3.0 and 4.0, equivalence, early sign-off, the four-lane derivative's floorplan checks and the memory derivative's bench, cache cases and floorplan checks passed"
+	@echo "ci: function, layout, metal revision, the digests of releases 1.0 to 5.0, equivalence, early sign-off, the four-lane derivative's floorplan checks and the memory derivative's bench, cache cases and floorplan checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

@@ -147,11 +147,13 @@ r5-check:
 	$(call digest_check,$(M5_DIR),$(R5_DIGEST),r5,5.0)
 
 # Continuous integration: the locked bench with the derivative's define, the directed cache cases and their
-# plants, the derivative to GDS, the floorplan check with its faults and the placed path classes
+# plants, the derivative to GDS held to release 5.0's digest, the floorplan check with its faults and the placed
+# path classes
 .PHONY: ci-m5
 ci-m5:
 	$(MAKE) --no-print-directory m5-bench cache-cases cache-plants
 	$(MAKE) --no-print-directory m5
+	$(MAKE) --no-print-directory r5-check
 	$(MAKE) --no-print-directory m5-check-floorplan m5-path-classes
 
 # The derivative from a clean checkout: releases 1.0 to 4.0 rebuilt and held to their digests (2.0's layout is
