@@ -59,6 +59,26 @@ pcc_l4,setup_slack_ns,0.0151
 pcc_l4,synth_cells,56251
 pcc_l4,timed_endpoints,87715
 pcc_l4,wire_length_um,491598
+pcc_m5,bench_cycles_per_block,47.75
+pcc_m5,bench_full_load_end_ns,5649.8
+pcc_m5,bench_full_load_start_ns,1766.5
+pcc_m5,bench_idle_end_ns,3133.9
+pcc_m5,bench_idle_start_ns,465.9
+pcc_m5,bench_partial_end_ns,5011.5
+pcc_m5,bench_partial_start_ns,405.2
+pcc_m5,cell_area_um2,13996.5
+pcc_m5,core_area_um2,46048.3
+pcc_m5,die_area_um2,46980.3
+pcc_m5,excepted_endpoints,340
+pcc_m5,exceptions,26
+pcc_m5,hold_slack_ns,0.010001
+pcc_m5,max_delays_ns,15.6667
+pcc_m5,period_ns,0.6667
+pcc_m5,power_mw,73.3771
+pcc_m5,setup_slack_ns,0.011933
+pcc_m5,synth_cells,75134
+pcc_m5,timed_endpoints,105439
+pcc_m5,wire_length_um,652498
 pcc_r2,bench_cycles_per_block,47.75
 pcc_r2,bench_full_load_end_ns,5649.8
 pcc_r2,bench_full_load_start_ns,1766.5
