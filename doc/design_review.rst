@@ -497,3 +497,64 @@ rectangular outline at 1.5 GHz.
      - Each rail end beside a macro gets a strap of a net whose last strap
        lies more than half a strap pitch away (eleven straps on M5).
      - R41 and R43 (VSS 1.00%, VDD 1.06%, both in the lanes' field).
+
+Release 5.0 review
+------------------
+
+These findings were raised on the plan for the memory derivative ``pcc_m5``,
+against release 2.0's RTL, bench, flow and run records. The derivative puts
+the above-row store in one ``fakeram7_256x256`` and the color cache in two
+``fakeram_256x64``, in release 2.0's outline at 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MD-1
+     - high
+     - A register ahead of each macro's address, write data and enable would
+       move the above-row read a cycle late, since it is issued three cycles
+       before the palette load and its gated read register holds the data
+       one cycle before the load. Every seeded block below a tile's first
+       block row would then load the previous column's palette. A register
+       straight at a pin also loses the gates that give release 2.0 its
+       input hold, about -7 ps on each of 414 new inputs.
+     - Release 2.0's input logic stands ahead of every macro with no register
+       added, and input setup at SS and hold at FF are derived again from
+       the layout.
+     - The locked bench's ``seed`` and ``tiles`` runs with the define (R49,
+       R50: 16 of 16 bench items); ``make m5-sram-clock`` (R48: input setup
+       +24.3 ps at SS, input hold +13.8 ps at FF); sign-off's ``slack`` (R49:
+       +11.9 ps setup, +10.0 ps hold).
+   * - MD-2
+     - medium
+     - "Written once with both entries, or twice" let a word with three misses
+       of one block lose an entry: e0 at half 0 (A, miss), e1 at half 0 (C,
+       forwarded against A, miss), e2 at half 1 (B, miss). A merge at e0's
+       turn followed by e1's write with its own lookup's half-word leaves
+       {C, old}, and a later lookup of B misses where the model hits.
+     - Each miss's write carries, for the other half-word, the entry of the
+       latest earlier miss of the block at the sibling index, or its own
+       lookup's half-word where there is none.
+     - ``make cache-cases`` (11 cases, case 4 the three-miss word) and ``make
+       cache-plants`` (the stale half-word fails cases 1 to 10, the own
+       lookup's half-word cases 1, 2, 4 and 6 to 10); the locked bench's
+       ``cache`` run (R49).
+   * - MD-3
+     - medium
+     - The power bars contradicted the kit's views: idle standard cells at
+       0.85 mW and seven macros' leakage (0.902 mW) exceed 1.75 mW, the
+       saving of 0.3867 mW missed a 0.387 mW bar by rounding, and with no
+       clock edge saved in the color cache the SRAM views at full load fall
+       only to about 8.30 mW.
+     - Bars derived from the views: idle standard cells at most 0.84 mW,
+       full-load standard cells at most 48.8 mW, SRAM views at least 0.38 mW
+       below release 2.0's at each load.
+     - ``make m5-power`` (R48: idle 0.826 mW, full 48.519 mW, SRAM views
+       0.902 / 2.292 / 8.306 mW, 0.387 / 0.442 / 0.550 mW below release 2.0's
+       R53 figures).

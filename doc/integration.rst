@@ -8,10 +8,126 @@ behaviour are specified in *Lovell-PCC interface*. Release 3.0 is release
 2.0's RTL laid out afresh for 1.65 GHz in release 2.0's footprint. Release 2.0
 is laid out afresh in release 1.1's footprint and stops its clocks at idle.
 Release 1.1 is release 1.0's layout changed in metal only. Release 4.0 is a
-four-lane derivative in a rectangle, with its own section below. Each figure
-names its run: R43 for release 4.0, R32 for release 3.0, R25 for release 2.0, R23 for release 1.1 and R19
-for release 1.0, where the row or the section says so, and R19 elsewhere. The
+four-lane derivative in a rectangle, and release 5.0 the block with seven
+SRAMs, each with its own section below. Each figure names its run: R50 for
+release 5.0, R43 for release 4.0, R32 for release 3.0, R25 for release 2.0,
+R23 for release 1.1 and R19 for release 1.0, where the row or the section says
+so, and R19 elsewhere. The
 runs are listed in ``runs/runs.rst``.
+
+Memory derivative
+-----------------
+
+The memory derivative (release 5.0, level ``pcc_m5``) is release 2.0's block
+for a parent whose memory list counts each SRAM instance: seven in place of
+ten. It takes release 2.0's place in your parent unchanged. Its function,
+handshakes, register map (``REVISION`` included), latencies in cycles, clock
+rate (1.5 GHz, 666.7 ps at SS), outline, pins, pin order and port budgets are
+release 2.0's, and its abstract equals release 2.0's in outline, pins, pin
+order and pin shapes (``make m5-lef-footprint``). Take its views from
+``views_m5/``. Its top module is also ``pcc``, so a parent that holds two
+variants renames one, as for the four-lane derivative.
+
+What changes is the memory list, the SRAM power and the power at each load:
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Release 2.0
+     - Release 5.0
+   * - pixel buffer
+     - 2 ``fakeram7_64x256``
+     - 2 ``fakeram7_64x256``
+   * - above-row store
+     - 2 ``fakeram_256x128``
+     - 1 ``fakeram7_256x256``
+   * - color cache
+     - 4 ``fakeram7_256x32``
+     - 2 ``fakeram_256x64``
+   * - output FIFO
+     - 2 ``fakeram7_128x64``
+     - 2 ``fakeram7_128x64``
+   * - SRAM area
+     - 8,047 um2
+     - 8,032 um2
+
+.. list-table:: Power at TT, the SRAM views typical-only estimates
+   :header-rows: 1
+
+   * - Load
+     - Standard cells, release 2.0 / 5.0
+     - SRAM views, release 2.0 / 5.0
+     - Total, release 2.0 / 5.0
+   * - idle
+     - 0.790 / 0.826 mW
+     - 1.289 / 0.902 mW
+     - 2.079 / 1.728 mW
+   * - partial
+     - 9.879 / 9.917 mW
+     - 2.734 / 2.292 mW
+     - 12.613 / 12.209 mW
+   * - full
+     - 48.253 / 48.519 mW
+     - 8.856 / 8.306 mW
+     - 57.110 / 56.825 mW
+
+Full load at SS and FF is 41.66 and 62.97 mW of standard cells, 1.545 nJ a
+block at TT. The three SRAM instances that go take their leakage with them,
+and the above-row store clocks one macro instead of two at each access; the
+color cache saves no clock edge. No SRAM clock pin toggles at idle, and 99.6%
+of the flops are behind a clock gate. For the static drop, the 256x256 draws 6
+mW and each 256x64 3 mW, what the macros they replace drew together; the
+drop inside the macro is 1.38% on ``VDD`` and 1.32% on ``VSS``, against 3% a
+rail.
+
+What stays is release 2.0's: the supply straps on M9, the pins and their
+groups (``doc/integration_pins.rst``), the port budgets counted from the mean
+clock arrival, and the 64 groups of spare cells. The clock trees are the
+derivative's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Latest
+     - Skew at the registers
+   * - ``clk``
+     - SS
+     - 330.2 ps
+     - 374.6 ps
+     - 59.9 ps
+   * - ``clk``
+     - TT
+     - 242.2 ps
+     - 267.4 ps
+     - 33.2 ps
+   * - ``clk``
+     - FF
+     - 193.0 ps
+     - 211.3 ps
+     - 26.5 ps
+   * - ``reg_clk``
+     - SS
+     - 187.8 ps
+     - 189.4 ps
+     - 3.8 ps
+   * - ``reg_clk``
+     - TT
+     - 137.2 ps
+     - 138.4 ps
+     - 2.8 ps
+   * - ``reg_clk``
+     - FF
+     - 108.7 ps
+     - 109.7 ps
+     - 4.1 ps
+
+Setup slack is +11.9 ps at SS and hold +10.0 ps at FF in every mode, scan
+inputs included (sign-off). SRAM input setup at SS is +24.3 ps and input hold
+at FF +13.8 ps.
 
 Four-lane derivative
 --------------------

@@ -3,7 +3,8 @@ Runs
 
 Every run is at full size, eight lanes, with 4 threads, and repeats exactly at
 that thread count, but for R36 to R45, which are the four-lane derivative
-``pcc_l4`` at 666.7 ps in ``build/l4``. Slack is in ps, at SS for setup and FF
+``pcc_l4`` at 666.7 ps in ``build/l4``. R47 to R52 are the memory derivative
+``pcc_m5`` at 666.7 ps in ``build/m5``, and R53 is release 2.0's power. Slack is in ps, at SS for setup and FF
 for hold, from the flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
 where the row says so. Overflow counts global-routing edges over the adjusted
 capacity. DRC counts the router's markers in the final stage. Area is the
@@ -742,6 +743,99 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r40_r45_release_4_0.rst``
+   * - R47
+     - 1c82dca
+     - memory derivative, first pass to GDS and a whole ``signoff run``: 28
+       passed, ``frozen`` (release 2.0's DEF unreadable with the level's
+       LEFs) and ``record`` failed
+     - +2.0 (sign-off); -3.6 (flow)
+     - -11.0 (flow)
+     - +10.0 (sign-off)
+     - 5
+     - 136
+     - 14,374
+     - ``r47_r53_release_5_0.rst``
+   * - R48
+     - 25306ec
+     - memory derivative, second pass (the merge searched at the decision)
+       to GDS, views, power, metrics and own checks
+     - +8.1
+     - 0
+     - +10.0 (sign-off's terms)
+     - 19
+     - 136
+     - 13,996.5
+     - ``r47_r53_release_5_0.rst``
+   * - R49
+     - 145cbef
+     - whole ``signoff run`` of ``pcc_m5`` on R48's layout in the working
+       tree: 30 passed, ``record`` failed (no recorded run yet)
+     - +11.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 19
+     - 136
+     - 13,996.5
+     - ``r47_r53_release_5_0.rst``
+   * - R50
+     - 3a28231
+     - ``make signoff`` on a clean clone, empty HOME: SIGNOFF PASS
+       ``pcc_m5``, every own check passes but ``r5-check`` (its digest
+       committed after the run), five digests, in 107 min
+     - +11.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 19
+     - 136
+     - 13,996.5
+     - ``r47_r53_release_5_0.rst``
+   * - R51
+     - 3a28231
+     - ``signoff run signoff/pcc_m5.toml --release`` on R50's layout with its
+       record: SIGNOFF PASS ``pcc_m5``, 31 passed, mutants 30 of 30, control
+       19 of 20, in 45 min
+     - +11.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 19
+     - 136
+     - 13,996.5
+     - ``r47_r53_release_5_0.rst``
+   * - R52
+     - 3a28231
+     - sign-off's ``drc`` alone on R50's final DEF with seeds 501 to 514: 14
+       passes; 310 of the L's 430 windows drawn with R50's own
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r47_r53_release_5_0.rst``
+   * - R53
+     - 145cbef
+     - ``make power`` on release 2.0's final netlist (``make r2``) with the
+       power rules of the working tree: R25's figures again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r47_r53_release_5_0.rst``
+   * - C18
+     - 86fd1d6
+     - CI on a clean checkout, empty HOME: as C13, with the memory
+       derivative's bench, cache cases and plants, its layout held to release
+       5.0's digest and its floorplan checks; six digests; passes in 16 min 22
+       s beside R50, 14 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r47_r53_release_5_0.rst``
 
 Own measurements
 ----------------
