@@ -178,6 +178,10 @@ m5-check-floorplan`` passes 7 of 7 rules and fails each of its 7 faults.
 R47: the first pass and the first whole sign-off
 ------------------------------------------------
 
+The limits were copied unchanged (commit 2662c3d), and ``signoff run
+signoff/pcc_m5.toml --only lock`` passed 3 of 3 on the level's first
+configuration, before any RTL, flow or constraint changed.
+
 The first pass (commit 1c82dca, the merge at the write) placed with +16.4 ps
 of setup at SS and reached global route with +0.1 ps and 5 gcell edges over
 the adjusted capacity (release 2.0: 6), every one with free tracks. Routed,
@@ -572,6 +576,10 @@ left 14 GB in the build folder. Its digest lines::
     PASS r3: build/pcc/9_final.def is release 3.0's final DEF (sha256 ef1af33fbd765126)
     PASS r4: build/l4/9_final.def is release 4.0's final DEF (sha256 7276d0cbe7080581)
     PASS r5: build/m5/9_final.def is release 5.0's final DEF (sha256 d32fd5ec0d8f2110)
+
+C19, the same on a clean clone of b899486, the commit that names release
+5.0, passed in 15 minutes 2 seconds on an otherwise idle machine, with the
+same six digest lines and 14 GB in the build folder.
 
 What failed or went unchecked
 -----------------------------

@@ -836,6 +836,18 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r47_r53_release_5_0.rst``
+   * - C19
+     - b899486
+     - CI on a clean checkout, empty HOME: as C18 at the commit that names
+       release 5.0, six digests, passes in 15 min 2 s on an idle machine, 14
+       GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r47_r53_release_5_0.rst``
 
 Own measurements
 ----------------
