@@ -1,5 +1,25 @@
 // Lovell-PCC distance unit
 
+`ifdef PCC_AREA_RECOVERY
+// The lane holds the pixel once for all of its units, and each unit takes it through an AND isolation that
+// operand_live opens. A unit without a copy of its own (OWN_COPY 0) reads the copy of the neighbouring lane.
+module pcc_distance_unit
+  import pcc_pkg::*;
+#(
+  parameter bit OWN_COPY = 1'b1
+)
+(
+  input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     operand_live,
+  input  logic [PIXEL_BITS-1:0]    pixel,
+  input  logic                     copy_enable,
+  input  logic [PIXEL_BITS-1:0]    entry,
+  input  logic                     distance_enable,
+  output logic [PIXEL_BITS-1:0]    entry_copy,
+  output logic [DISTANCE_BITS-1:0] distance
+);
+`else
 module pcc_distance_unit
   import pcc_pkg::*;
 (
@@ -13,12 +33,15 @@ module pcc_distance_unit
   output logic [PIXEL_BITS-1:0]    entry_copy,
   output logic [DISTANCE_BITS-1:0] distance
 );
+`endif
 
   localparam int W = COMPONENT_BITS;
   localparam int D = DISTANCE_BITS;
 
+`ifndef PCC_AREA_RECOVERY
   logic            operand_clock;
   logic            copy_clock;
+`endif
   logic            distance_clock;
   logic [W-1:0]    pixel_part [3];
   logic [W-1:0]    entry_inverse [3];
@@ -76,6 +99,36 @@ module pcc_distance_unit
     return carry;
   endfunction
 
+`ifdef PCC_AREA_RECOVERY
+  // Isolate the lane's pixel
+  assign operand = pixel & {PIXEL_BITS{operand_live}};
+
+  // Hold the entry, or pass the neighbour's copy
+  if (OWN_COPY) begin : g_own_copy
+    logic copy_clock;
+
+    pcc_clock_gate copy_gate (
+      .clk        (clk),
+      .enable     (copy_enable),
+      .test_enable(scan_en),
+      .gated_clk  (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      entry_copy <= entry;
+    end
+  end else begin : g_shared_copy
+    assign entry_copy = entry;
+  end
+
+  // Gate the distance register
+  pcc_clock_gate distance_gate (
+    .clk        (clk),
+    .enable     (distance_enable),
+    .test_enable(scan_en),
+    .gated_clk  (distance_clock)
+  );
+`else
   // Gate operand, copy and distance registers apart
   pcc_clock_gate operand_gate (
     .clk        (clk),
@@ -106,6 +159,7 @@ module pcc_distance_unit
   always_ff @(posedge copy_clock) begin
     entry_copy <= entry;
   end
+`endif
 
   for (genvar c = 0; c < 3; c++) begin : g_part
     assign pixel_part[c] = operand[c*W +: W];

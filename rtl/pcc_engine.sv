@@ -305,10 +305,14 @@ module pcc_engine
   end
 
   // Palette copies load from the block whose pass is about to start
+  // With the area define, each odd lane reads the copies of the even lane beside it.
   assign copy_source = palette[copy_chain];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pcc_lane #(
+`ifdef PCC_AREA_RECOVERY
+      .OWN_COPY(l % 2 == 0),
+`endif
       .DEPTH(DEPTH)
     ) lane (
       .clk            (engine_clock),
@@ -319,6 +323,9 @@ module pcc_engine
       .operand_enable (operand_enable),
       .copy_enable    (copy_enable),
       .palette        (copy_source),
+`ifdef PCC_AREA_RECOVERY
+      .shared_copy    (lane_copy[l - l % 2]),
+`endif
       .distance_enable(distance_enable),
       .operand_valid  (operand_valid),
       .distance_valid (distance_valid),

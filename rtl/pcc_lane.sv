@@ -3,6 +3,9 @@
 module pcc_lane
   import pcc_pkg::*;
 #(
+`ifdef PCC_AREA_RECOVERY
+  parameter bit OWN_COPY = 1'b1,
+`endif
   parameter int DEPTH = 8
 )
 (
@@ -14,6 +17,9 @@ module pcc_lane
   input  logic [ENTRIES-1:0]                    operand_enable,
   input  logic [ENTRIES-1:0]                    copy_enable,
   input  logic [ENTRIES-1:0][PIXEL_BITS-1:0]    palette,
+`ifdef PCC_AREA_RECOVERY
+  input  logic [ENTRIES-1:0][PIXEL_BITS-1:0]    shared_copy,
+`endif
   input  logic [ENTRIES-1:0]                    distance_enable,
   input  logic                                  operand_valid,
   input  logic                                  distance_valid,
@@ -45,6 +51,32 @@ module pcc_lane
   logic [1:0][2:0]                       oldest;
   logic [2:0]                            previous_index;
 
+`ifdef PCC_AREA_RECOVERY
+  // Distance units, one per entry, on the lane's held pixel
+  // Each unit's isolation opens with its operand enable on the pixel's edge, so a unit of an unused entry
+  // holds its inputs at zero.
+  logic [ENTRIES-1:0] operand_live;
+
+  always_ff @(posedge input_clock) begin
+    operand_live <= operand_enable;
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_unit
+    pcc_distance_unit #(
+      .OWN_COPY(OWN_COPY)
+    ) unit (
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .operand_live   (operand_live[e]),
+      .pixel          (pixel_operand),
+      .copy_enable    (copy_enable[e]),
+      .entry          (OWN_COPY ? palette[e] : shared_copy[e]),
+      .distance_enable(distance_enable[e]),
+      .entry_copy     (palette_copy[e]),
+      .distance       (distance[e])
+    );
+  end
+`else
   // Distance units, one per entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_unit
     pcc_distance_unit unit (
@@ -59,6 +91,7 @@ module pcc_lane
       .distance       (distance[e])
     );
   end
+`endif
 
   // Carry the pixel along the lane
   pcc_clock_gate input_gate (
