@@ -123,14 +123,14 @@ eco1-checks: eco1-gds eco1-synth
 	done; \
 	exit $$status
 
-# Views of the changed layout, and their copies as committed under views/
+# Views of the changed layout, and their copies as committed under views/ (all but the netlist)
 .PHONY: eco1-views eco1-views-commit eco1-picture signoff-eco1 ci-eco
 eco1-views: eco1-gds
 	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) views-release
 
 eco1-views-commit: eco1-views
 	mkdir -p views
-	cp $(addprefix $(ECO_DIR)/views/release/,$(VIEW_RELEASE_FILES)) views/
+	cp $(addprefix $(ECO_DIR)/views/release/,$(VIEW_COMMITTED_FILES)) views/
 
 # Pictures of the changed layout, whole and around the change, with the spares taken and the new nets marked
 ECO_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/9_final.def PICTURE_MARK_CELLS=$(ECO_DIR)/spares_taken.txt \

@@ -124,17 +124,19 @@ ci-l4:
 	$(MAKE) --no-print-directory l4-check-floorplan l4-path-classes
 
 # Hand-off views of the rectangle, each read back, and the same read-backs on planted faults
+# The views are written from release 4.0's layout only, which is held as it is once its digest passes.
 .PHONY: l4-views l4-views-faults
 l4-views:
-	$(L4_MAKE) views-release
+	$(MAKE) --no-print-directory r4-check
+	$(L4_MAKE) -o $(L4_DIR)/9_final.odb -o $(L4_DIR)/9_final.gds views-release
 
 l4-views-faults:
 	$(L4_MAKE) views-faults
 
 # Commit copies of the derivative's text views, which pcc_l4 holds to views_l4/
 .PHONY: l4-views-commit
-l4-views-commit:
-	$(L4_MAKE) VIEWS_COMMITTED=views_l4 views-commit
+l4-views-commit: l4-views
+	$(L4_MAKE) VIEWS_COMMITTED=views_l4 -o $(L4_DIR)/9_final.odb -o $(L4_DIR)/9_final.gds views-commit
 
 # SRAM clock pins at idle and SRAM clock pulses at partial load, from the power runs' activity
 .PHONY: l4-idle-activity l4-idle-activity-fault l4-sram-clock

@@ -125,13 +125,15 @@ m5-bench:
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(M5_DESIGN) BENCH_DIR=$(M5_DIR)/bench bench-lanes8
 
 # Hand-off views, each read back, the same read-backs on planted faults, and the committed copies
+# The views are written from release 5.0's layout only, which is held as it is once its digest passes.
 .PHONY: m5-views m5-views-faults m5-views-commit m5-lef-footprint m5-lef-footprint-fault
 m5-views:
-	$(M5_MAKE) views-release
+	$(MAKE) --no-print-directory r5-check
+	$(M5_MAKE) -o $(M5_DIR)/9_final.odb -o $(M5_DIR)/9_final.gds views-release
 m5-views-faults:
 	$(M5_MAKE) views-faults
-m5-views-commit:
-	$(M5_MAKE) VIEWS_COMMITTED=views_m5 views-commit
+m5-views-commit: m5-views
+	$(M5_MAKE) VIEWS_COMMITTED=views_m5 -o $(M5_DIR)/9_final.odb -o $(M5_DIR)/9_final.gds views-commit
 
 # The derivative's abstract against release 2.0's: outline, pins, pin order and pin shapes
 m5-lef-footprint:

@@ -23,6 +23,12 @@ R3_DIGEST := release_3_0/final_def.sha256
 r3-check:
 	$(call digest_check,$(R3_DIR),$(R3_DIGEST),r3,3.0)
 
+# Release 3.0's views, written from that layout only, which is held as it is once its digest passes
+.PHONY: r3-views
+r3-views:
+	$(MAKE) --no-print-directory r3-check
+	$(MAKE) --no-print-directory BUILD_DIR=$(R3_DIR) -o $(R3_DIR)/9_final.odb -o $(R3_DIR)/9_final.gds views-release
+
 # Release 2.0 from its own sources
 # release_2_0/ holds release 2.0's version of every RTL, flow, constraint, design and synthesis file that
 # release 3.0 changes. Its tree is the working release's sources with release_2_0/ laid over them, and the

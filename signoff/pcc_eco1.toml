@@ -90,6 +90,15 @@ from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
 
 # Views that a parent integrates, committed as make eco1-views-commit copied them
+# The netlist is not committed, since a parent takes it from the views that make eco1-views writes.
 [[rebuilt]]
-committed = "views/*"
-built = "build/eco1/views/release/*"
+committed = "views/*.lef"
+built = "build/eco1/views/release/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/eco1/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/eco1/views/release/*.sdc"

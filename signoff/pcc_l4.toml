@@ -52,9 +52,18 @@ defines = ["PCC_LANES=4"]
 plusargs = ["+test=cache +seed=2", "+test=cache +seed=3"]
 
 # Hand-off views of the rectangle, as make l4-views builds them from the final layout
+# The netlist is not committed, since a parent takes it from the views that make l4-views writes.
 [[rebuilt]]
-committed = "views_l4/*"
-built = "$layout/views/release/*"
+committed = "views_l4/*.lef"
+built = "$layout/views/release/*.lef"
+
+[[rebuilt]]
+committed = "views_l4/*.lib"
+built = "$layout/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views_l4/*.sdc"
+built = "$layout/views/release/*.sdc"
 
 # Scan chains stitched in the layout
 [[inserted]]

@@ -93,6 +93,15 @@ from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
 
 # Views that a parent integrates, as make m5-views-commit copied them from the final layout
+# The netlist is not committed, since a parent takes it from the views that make m5-views writes.
 [[rebuilt]]
-committed = "views_m5/*"
-built = "$layout/views/release/*"
+committed = "views_m5/*.lef"
+built = "$layout/views/release/*.lef"
+
+[[rebuilt]]
+committed = "views_m5/*.lib"
+built = "$layout/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views_m5/*.sdc"
+built = "$layout/views/release/*.sdc"

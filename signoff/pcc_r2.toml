@@ -86,6 +86,15 @@ from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
 
 # Views that a parent integrates, committed as make views-commit copied them
+# The netlist is not committed, since a parent takes it from the views that make r2-views writes.
 [[rebuilt]]
-committed = "views_r2/*"
-built = "$layout/views/release/*"
+committed = "views_r2/*.lef"
+built = "$layout/views/release/*.lef"
+
+[[rebuilt]]
+committed = "views_r2/*.lib"
+built = "$layout/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views_r2/*.sdc"
+built = "$layout/views/release/*.sdc"
