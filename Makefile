@@ -78,7 +78,7 @@ floorplan: $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/1_floorplan.odb: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_global_place.odb: $(BUILD_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/scan_procs.tcl) $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/2_global_place.log flow/global_place.tcl
 
 $(BUILD_DIR)/3_resize.odb: $(BUILD_DIR)/2_global_place.odb flow/resize.tcl $(FLOW_COMMON)
@@ -90,7 +90,7 @@ $(BUILD_DIR)/4_repair_timing.odb: $(BUILD_DIR)/3_resize.odb flow/repair_timing.t
 place: $(BUILD_DIR)/4_repair_timing.odb
 
 # Clock tree, and timing repair against it
-$(BUILD_DIR)/5_clock_tree.odb: $(BUILD_DIR)/4_repair_timing.odb flow/clock_tree.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_clock_tree.odb: $(BUILD_DIR)/4_repair_timing.odb flow/clock_tree.tcl $(wildcard flow/scan_restitch.tcl) $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD_DIR)/5_clock_tree.log flow/clock_tree.tcl
 
 $(BUILD_DIR)/6_clock_repair.odb: $(BUILD_DIR)/5_clock_tree.odb flow/clock_repair.tcl $(FLOW_COMMON)

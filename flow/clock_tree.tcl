@@ -94,4 +94,9 @@ global_connect
 detailed_placement
 check_placement
 
+# Restitch the scan chains in leaf order
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+    source flow/scan_restitch.tcl
+}
+
 save_stage 5_clock_tree

@@ -21,6 +21,23 @@ set core_clock_ports {clk rst_n}
 # A later release keeps its parent's footprint: each pin takes the layer and the shape that it has there.
 # The shapes are made directly, since place_pin widens a shape of an odd number of grid units by one.
 if {[info exists pin_abstract]} {
+    # Move a shape on the abstract's notch edges with the inner corner
+    # A narrower L keeps the notch's height, so only x moves: by the width lost on the notch's west edge, and
+    # by whole tracks on its south edge.
+    proc notch_shift {x0 y0 x1 y1} {
+        global pin_abstract_notch pin_track_step notch_x
+        lassign $pin_abstract_notch old_x old_y
+        set shift [expr {$notch_x - $old_x}]
+        if {abs($x1 - $old_x) < 1e-3 && $y0 >= $old_y} {
+            return [list [expr {$x0 + $shift}] [expr {$x1 + $shift}]]
+        }
+        if {abs($y1 - $old_y) < 1e-3 && $x0 >= $old_x} {
+            set shift [expr {round($shift / $pin_track_step) * $pin_track_step}]
+            return [list [expr {$x0 + $shift}] [expr {$x1 + $shift}]]
+        }
+        return [list $x0 $x1]
+    }
+
     set stream [open $pin_abstract]
     set name ""
     set placed 0
@@ -29,6 +46,9 @@ if {[info exists pin_abstract]} {
             set name [expr {[[ord::get_db_block] findBTerm $pin] eq "NULL" ? "" : $pin}]
         } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
         } elseif {$name ne "" && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            if {[info exists pin_abstract_notch]} {
+                lassign [notch_shift $x0 $y0 $x1 $y1] x0 x1
+            }
             set bterm [[ord::get_db_block] findBTerm $name]
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {

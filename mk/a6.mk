@@ -1,0 +1,152 @@
+# Release 6.0: the area recovery pcc_a6, release 2.0's block in a smaller L
+# The RTL is release 2.0's with PCC_AREA_RECOVERY, the clock the block's 1.5 GHz. The level has its own design
+# file, functional constraints, outline and layout settings, and builds into its own folder with the working
+# flow's stage rules.
+A6_DIR := build/a6
+A6_DESIGN := design_a6.json
+A6_SETTINGS := flow/settings_a6.tcl
+A6_SDC := constraints/func_a6.sdc
+A6_SDCS := $(A6_SDC) constraints/shift.sdc constraints/capture.sdc
+a6_design_field = $(if $(wildcard $(A6_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(A6_DESIGN)"))["$(1)"]))'))
+A6_DEFINES := $(call a6_design_field,defines)
+A6_FILES := $(call a6_design_field,files)
+A6_VARS = BUILD_DIR=$(A6_DIR) SYNTH_DIR=$(A6_DIR)/synth SDC_FUNC=$(A6_SDC) FLOW_SETTINGS=$(A6_SETTINGS) \
+  RTL_DEFINES="$(A6_DEFINES)" $(if $(A6_FILES),RTL_FILES="$(A6_FILES)") HOLD_SDCS="$(A6_SDCS)"
+
+# The level's make starts without the build variables of this make, as release 4.0's does (mk/l4.mk)
+A6_MAKE = env $(addprefix -u ,$(BUILD_VARIABLES)) $(MAKE) --no-print-directory $(A6_VARS)
+a6 a6-%: MAKEOVERRIDES := $(L4_OVERRIDES)
+
+# Trial synthesis with the modules kept, with and without the area define, counted by unit
+.PHONY: synth-units-a6 synth-units-r2
+synth-units-a6:
+	mkdir -p $(UNITS_DIR)/a6
+	UNITS_DIR=$(UNITS_DIR)/a6 RTL_DEFINES="$(A6_DEFINES)" RTL_FILES="$(A6_FILES)" SDC=$(A6_SDC) \
+	  $(SYNTHESIS_UNITS) > $(UNITS_DIR)/a6/synth.log 2>&1 || { tail -n 20 $(UNITS_DIR)/a6/synth.log; exit 1; }
+synth-units-r2:
+	mkdir -p $(UNITS_DIR)/r2
+	UNITS_DIR=$(UNITS_DIR)/r2 RTL_DEFINES= RTL_FILES="$(A6_FILES)" SDC=release_2_0/constraints/func.sdc \
+	  $(SYNTHESIS_UNITS) > $(UNITS_DIR)/r2/synth.log 2>&1 || { tail -n 20 $(UNITS_DIR)/r2/synth.log; exit 1; }
+
+# The level's layout, stage by stage
+.PHONY: a6 a6-synth a6-floorplan a6-place a6-clock-tree a6-global-route a6-route a6-final a6-check-floorplan \
+  a6-path-classes a6-path-classes-final a6-picture a6-hold-terms
+a6:
+	$(A6_MAKE) gds
+a6-synth:
+	$(A6_MAKE) synth
+a6-floorplan:
+	$(A6_MAKE) floorplan
+a6-place:
+	$(A6_MAKE) place
+a6-clock-tree:
+	$(A6_MAKE) clock-tree
+a6-global-route:
+	$(A6_MAKE) $(A6_DIR)/7_global_route.odb
+a6-route:
+	$(A6_MAKE) route
+a6-final:
+	$(A6_MAKE) final
+
+# The floorplan rules on the placed layout, and the same rules on planted faults
+a6-check-floorplan:
+	$(A6_MAKE) check-floorplan check-floorplan-faults
+
+# Setup paths by class on the placed layout, and on the routed one
+a6-path-classes:
+	$(A6_MAKE) path-classes
+a6-path-classes-final:
+	$(A6_MAKE) PATHS_STAGE=9_final path-classes
+
+a6-picture:
+	$(A6_MAKE) picture
+
+# Hold at FF of the final layout on sign-off's terms, a session a mode
+a6-hold-terms:
+	$(A6_MAKE) hold-terms
+
+# Power at eight lanes from the bench's activity on the routed netlist, with the block's window
+A6_POWER_VARS = POWER_DIR=$(A6_DIR)/power POWER_DESIGN=$(A6_DESIGN) IDLE_MACROS=10
+.PHONY: a6-power a6-power-faults a6-idle-activity a6-idle-activity-fault a6-sram-clock
+a6-power:
+	$(A6_MAKE) $(A6_POWER_VARS) power
+a6-power-faults:
+	$(A6_MAKE) $(A6_POWER_VARS) power-faults
+
+# SRAM clock pins at idle and SRAM clock pulses at partial load, from the power runs' activity
+a6-idle-activity:
+	$(A6_MAKE) $(A6_POWER_VARS) idle-activity
+
+# One SRAM clock gate held open in a copy, whose idle window must fail the check
+a6-idle-activity-fault:
+	$(A6_MAKE) $(A6_POWER_VARS) idle-activity-fault
+
+# Each SRAM's clock arrival against the registers at its pins, read setup and input hold, at SS and FF
+a6-sram-clock:
+	$(A6_MAKE) sram-clock
+
+# Utilization, threshold flavours, clock gating, trees and slack of the final layout, a session a corner and mode
+A6_METRICS_VARS = METRICS_DIR=$(A6_DIR)/metrics METRICS_SETTINGS=$(A6_SETTINGS) METRICS_SDCS="$(A6_SDCS)"
+.PHONY: a6-metrics a6-metrics-fault
+a6-metrics:
+	$(A6_MAKE) $(A6_METRICS_VARS) metrics
+a6-metrics-fault:
+	$(A6_MAKE) $(A6_METRICS_VARS) metrics-fault
+
+# Routed layout rules, and the same rules on a planted constraint and a moved pin shape
+.PHONY: a6-check-route a6-check-route-faults a6-check-notch a6-check-notch-fault
+a6-check-route:
+	$(A6_MAKE) check-route
+a6-check-route-faults:
+	$(A6_MAKE) check-route-faults
+
+# Notch edges of the final stream, and a shape planted across one
+a6-check-notch:
+	$(A6_MAKE) check-notch
+a6-check-notch-fault:
+	$(A6_MAKE) check-notch-fault
+
+# Scan shift through the level's chains, and a copy with a broken chain
+.PHONY: a6-scan-sim a6-scan-sim-fault
+a6-scan-sim:
+	$(A6_MAKE) SCAN_DIR=$(A6_DIR)/scan scan-sim
+a6-scan-sim-fault:
+	$(A6_MAKE) SCAN_DIR=$(A6_DIR)/scan scan-sim-fault
+
+# Equivalence of the final netlist with the RTL under the level's define, and a copy with a fault
+.PHONY: a6-equiv a6-equiv-fault
+a6-equiv:
+	$(A6_MAKE) EQUIV_DIR=$(A6_DIR)/equiv equiv
+a6-equiv-fault:
+	$(A6_MAKE) EQUIV_DIR=$(A6_DIR)/equiv equiv-fault
+
+# The locked bench at eight lanes with the level's define
+.PHONY: a6-bench
+a6-bench:
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(A6_DESIGN) BENCH_DIR=$(A6_DIR)/bench bench-lanes8
+
+# Hand-off views, each read back, the same read-backs on planted faults, and the committed copies
+.PHONY: a6-views a6-views-faults a6-views-commit
+a6-views:
+	$(A6_MAKE) views-release
+a6-views-faults:
+	$(A6_MAKE) views-faults
+a6-views-commit:
+	$(A6_MAKE) VIEWS_COMMITTED=views_a6 views-commit
+
+# Congestion map of the global route over the narrower top arm
+a6-congestion-map:
+	$(A6_MAKE) congestion-map
+
+# Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
+.PHONY: a6-drc-windows
+a6-drc-windows:
+	$(A6_MAKE) drc-windows DRC_RUNS="$(DRC_RUNS)"
+
+# Picture of the static drop from sign-off's IR reports, a titled panel a net
+# DROP_PANELS names each panel as TITLE@NET=CSV, from a sign-off run's ir folder.
+A6_DROP_MAP ?= $(A6_DIR)/drop_map.png
+.PHONY: a6-drop-map
+a6-drop-map: scripts/drop_map.py
+	python3 scripts/drop_map.py --def $(A6_DIR)/9_final.def --lef $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	  --out $(A6_DROP_MAP) --full-scale 18 $(DROP_PANELS)
