@@ -10,8 +10,10 @@ A6_SDCS := $(A6_SDC) constraints/shift.sdc constraints/capture.sdc
 a6_design_field = $(if $(wildcard $(A6_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(A6_DESIGN)"))["$(1)"]))'))
 A6_DEFINES := $(call a6_design_field,defines)
 A6_FILES := $(call a6_design_field,files)
+# Synthesis searches at high effort, which gave 118 um2 less at the trial for the same clock.
+A6_EFFORT := high
 A6_VARS = BUILD_DIR=$(A6_DIR) SYNTH_DIR=$(A6_DIR)/synth SDC_FUNC=$(A6_SDC) FLOW_SETTINGS=$(A6_SETTINGS) \
-  RTL_DEFINES="$(A6_DEFINES)" $(if $(A6_FILES),RTL_FILES="$(A6_FILES)") HOLD_SDCS="$(A6_SDCS)"
+  RTL_DEFINES="$(A6_DEFINES)" $(if $(A6_FILES),RTL_FILES="$(A6_FILES)") HOLD_SDCS="$(A6_SDCS)" EFFORT=$(A6_EFFORT)
 
 # The level's make starts without the build variables of this make, as release 4.0's does (mk/l4.mk)
 A6_MAKE = env $(addprefix -u ,$(BUILD_VARIABLES)) $(MAKE) --no-print-directory $(A6_VARS)
@@ -21,7 +23,7 @@ a6 a6-%: MAKEOVERRIDES := $(L4_OVERRIDES)
 .PHONY: synth-units-a6 synth-units-r2
 synth-units-a6:
 	mkdir -p $(UNITS_DIR)/a6
-	UNITS_DIR=$(UNITS_DIR)/a6 RTL_DEFINES="$(A6_DEFINES)" RTL_FILES="$(A6_FILES)" SDC=$(A6_SDC) \
+	UNITS_DIR=$(UNITS_DIR)/a6 RTL_DEFINES="$(A6_DEFINES)" RTL_FILES="$(A6_FILES)" SDC=$(A6_SDC) EFFORT=$(A6_EFFORT) \
 	  $(SYNTHESIS_UNITS) > $(UNITS_DIR)/a6/synth.log 2>&1 || { tail -n 20 $(UNITS_DIR)/a6/synth.log; exit 1; }
 synth-units-r2:
 	mkdir -p $(UNITS_DIR)/r2

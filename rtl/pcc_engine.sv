@@ -42,6 +42,12 @@ module pcc_engine
   localparam int HALVES = BEAT_PIXELS / LANES;
   localparam int GROUPS = LANES / 4;
   localparam int DEPTH = 64 / LANES;
+`ifdef PCC_AREA_RECOVERY
+`ifndef PCC_COPY_LANES
+`define PCC_COPY_LANES 4
+`endif
+  localparam int COPY_LANES = `PCC_COPY_LANES;
+`endif
 
   logic                                      engine_clock;
   logic                                      engine_enable;
@@ -305,13 +311,14 @@ module pcc_engine
   end
 
   // Palette copies load from the block whose pass is about to start
-  // With the area define, each odd lane reads the copies of the even lane beside it.
+  // With the area define, the lanes share copies in groups of COPY_LANES, each reading those of the group's
+  // first lane.
   assign copy_source = palette[copy_chain];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pcc_lane #(
 `ifdef PCC_AREA_RECOVERY
-      .OWN_COPY(l % 2 == 0),
+      .OWN_COPY(l % COPY_LANES == 0),
 `endif
       .DEPTH(DEPTH)
     ) lane (
@@ -324,7 +331,7 @@ module pcc_engine
       .copy_enable    (copy_enable),
       .palette        (copy_source),
 `ifdef PCC_AREA_RECOVERY
-      .shared_copy    (lane_copy[l - l % 2]),
+      .shared_copy    (lane_copy[l - l % COPY_LANES]),
 `endif
       .distance_enable(distance_enable),
       .operand_valid  (operand_valid),
