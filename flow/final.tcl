@@ -4,6 +4,9 @@ set stage_input 8_detailed_route
 set clock_tree_built 1
 source flow/load.tcl
 
+# Swap cells with slack in hand from SLVT to LVT
+if {[info exists vt_recovery_rounds]} { source flow/vt_recover.tcl }
+
 # Fill the rows
 # Filler cells carry only the rails, so they go in after routing without disturbing a wire. Decap cells
 # have metal of their own and are left out.

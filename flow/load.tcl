@@ -29,6 +29,9 @@ if {[info exists stage_input]} {
     link_design $design
 }
 
+# Read the level's own settings of the layout tool, where it has any
+if {[info exists layout_hook]} { source $layout_hook }
+
 # Set wire values for estimates
 # Behind the tree, clock wires are estimated on the layer that carries the tree.
 source $platform/setRC.tcl

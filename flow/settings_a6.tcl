@@ -35,3 +35,12 @@ set scan_leaf_order 1
 # the first pass 365 um2 of buffers, 3.3% of the cells. They stay out of the netlist, and the repair stages
 # after placement buffer for the legal placement.
 set keep_resize_below 0
+
+# Slack beyond the target goes to area and leakage, by a setting of the layout tool's own
+set layout_hook tools/layout_a6.tcl
+
+# Threshold recovery after routing
+# Routed cells whose outputs keep the round's setup slack at SS (ps) go from SLVT to LVT, and any that take the
+# worst slack under vt_recovery_floor go back. The idle bar leaves about 25 uW of leakage for SLVT cells.
+set vt_recovery_rounds {60 40 30 20 15}
+set vt_recovery_floor 5

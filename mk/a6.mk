@@ -152,3 +152,51 @@ A6_DROP_MAP ?= $(A6_DIR)/drop_map.png
 a6-drop-map: scripts/drop_map.py
 	python3 scripts/drop_map.py --def $(A6_DIR)/9_final.def --lef $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
 	  --out $(A6_DROP_MAP) --full-scale 18 $(DROP_PANELS)
+
+# Cell area of the level's synthesis and final netlists by class, unit and cause
+.PHONY: a6-area-breakdown
+a6-area-breakdown:
+	$(MAKE) --no-print-directory area-breakdown AREA_NETLIST=$(A6_DIR)/9_final.v AREA_NAME="pcc_a6 final" \
+	  AREA_OUT=$(A6_DIR)/area/final.rst
+	$(MAKE) --no-print-directory area-breakdown AREA_NETLIST=$(A6_DIR)/synth/synth.v AREA_NAME="pcc_a6 synthesis" \
+	  AREA_OUT=$(A6_DIR)/area/synth.rst
+
+# Release 6.0's layout, held to the digest of its recorded run's final DEF
+R6_DIGEST := release_6_0/final_def.sha256
+.PHONY: r6-check
+r6-check:
+	@test -f $(R6_DIGEST) || { echo "FAIL r6: $(R6_DIGEST) is missing, release 6.0 has no recorded final DEF"; exit 1; }
+	$(call digest_check,$(A6_DIR),$(R6_DIGEST),r6,6.0)
+
+# Continuous integration: the locked bench with the level's define, the lanes' plants, the level to GDS held to
+# release 6.0's digest, the floorplan check with its faults and the placed path classes
+.PHONY: ci-a6
+ci-a6:
+	$(MAKE) --no-print-directory a6-bench a6-plants
+	$(MAKE) --no-print-directory a6
+	$(MAKE) --no-print-directory r6-check
+	$(MAKE) --no-print-directory a6-check-floorplan a6-path-classes
+
+# The level from a clean checkout: releases 1.0 to 5.0 rebuilt and held to their digests (2.0's layout is where
+# frozen starts), the level to GDS with its views, the whole sign-off of pcc_a6 with its record, and the
+# project's own checks on the level, each with its planted faults
+# The checks' make is named through A6_CHECK, not written out as $(MAKE), so that make -n prints the sign-off
+# instead of starting it.
+A6_SIGNOFF_CONFIG := signoff/pcc_a6.toml
+A6_OWN_CHECKS := a6-bench a6-plants proof-a6-lanes proof-a6-lanes-fault a6-operand-toggles a6-operand-toggles-fault \
+  proof-merge-from-hit proof-merge-from-hit-fault a6-check-floorplan a6-check-route a6-check-route-faults \
+  a6-check-notch a6-check-notch-fault a6-scan-sim a6-scan-sim-fault a6-equiv a6-equiv-fault a6-power \
+  a6-power-faults a6-idle-activity a6-idle-activity-fault a6-sram-clock a6-metrics a6-metrics-fault \
+  a6-views-faults a6-path-classes-final a6-hold-terms a6-area-breakdown area-breakdown-fault \
+  proof-mutant105 proof-mutant105-fault base-check eco1-check r2-check r3-check r4-check r5-check r6-check
+A6_CHECK = $(MAKE) --no-print-directory
+.PHONY: signoff-a6
+signoff-a6: gds eco1 r2 l4 m5 a6 a6-views
+	failed=; \
+	$(SIGNOFF) run $(A6_SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || failed=" signoff"; \
+	for check in $(A6_OWN_CHECKS); do \
+	  echo "signoff-a6: $$check"; \
+	  $(A6_CHECK) $$check || { echo "signoff-a6: $$check failed"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-a6: FAIL$$failed"; exit 1; fi; \
+	echo "signoff-a6: PASS the sign-off of pcc_a6 and every own check"

@@ -24,7 +24,7 @@ CLOCK_TO_Q_NS = "0.05"
 def read_chains(path):
     chains = []
     for line in Path(path).read_text().splitlines():
-        header = re.match(r"chain (\d+) clock (\S+) length (\d+)$", line)
+        header = re.match(r"chain (\d+) clock (\S+) length (\d+)( leaves \d+)?$", line)
         if header:
             chains.append({"index": int(header[1]), "clock": header[2], "length": int(header[3]), "flops": []})
         elif line.strip():
