@@ -85,3 +85,17 @@ reason = "status bits, the core's reset and the Gray-coded DROPPED count into re
 scheme = "qualified"
 from = ["u_regfile.config_transfer"]
 reason = "the holding register is stable from before the request rises until the core's done returns, and the core loads its copy and the pending clear only on the synchronized request"
+
+# Views that a parent integrates, as make a6-views-commit copied them from the final layout
+# The netlist is not committed, since a parent takes it from the views that make a6-views writes.
+[[rebuilt]]
+committed = "views_a6/*.lef"
+built = "$layout/views/release/*.lef"
+
+[[rebuilt]]
+committed = "views_a6/*.lib"
+built = "$layout/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views_a6/*.sdc"
+built = "$layout/views/release/*.sdc"
