@@ -181,13 +181,13 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/4_repair_timing.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_WORKING) --early $(BUILD_DIR)/4_repair_timing.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
-# Whole sign-off: release 5.0's recorded run (mk/m5.mk); signoff-l4 stays release 4.0's (mk/l4.mk) and
-# signoff-r3 release 3.0's (mk/r3.mk)
+# Whole sign-off: release 6.0's recorded run (mk/a6.mk); signoff-m5 stays release 5.0's (mk/m5.mk),
+# signoff-l4 release 4.0's (mk/l4.mk) and signoff-r3 release 3.0's (mk/r3.mk)
 # OWN_CHECKS lists the project's own checks of a layout, each with its planted faults.
 OWN_CHECKS := check-floorplan check-floorplan-faults check-route check-route-faults check-notch check-notch-fault \
   scan-sim scan-sim-fault equiv equiv-fault fourstate fourstate-fault bench-lanes4 metrics metrics-fault \
   power power-faults views-faults proof-mutant105 proof-mutant105-fault pin-table
-signoff: signoff-m5
+signoff: signoff-a6
 
 # Continuous integration
 # The function checks run beside the layout flow, and the layout's own checks follow it.
@@ -200,8 +200,8 @@ ci-function: signoff-function
 	$(MAKE) fourstate fourstate-fault bench-lanes4 bench-plants
 
 ci:
-	$(MAKE) -j4 ci-function ci-layout ci-eco r2 ci-l4 ci-m5
-	@echo "ci: function, layout, metal revision, the digests of releases 1.0 to 5.0, equivalence, early sign-off, the four-lane derivative's floorplan checks and the memory derivative's bench, cache cases and floorplan checks passed"
+	$(MAKE) -j4 ci-function ci-layout ci-eco r2 ci-l4 ci-m5 ci-a6
+	@echo "ci: function, layout, metal revision, the digests of releases 1.0 to 6.0, equivalence, early sign-off, the four-lane derivative's floorplan checks, the memory derivative's bench, cache cases and floorplan checks, and the area recovery's bench, plants and floorplan checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

@@ -200,3 +200,8 @@ signoff-a6: gds eco1 r2 l4 m5 a6 a6-views
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-a6: FAIL$$failed"; exit 1; fi; \
 	echo "signoff-a6: PASS the sign-off of pcc_a6 and every own check"
+
+# Pin table of the smaller L for the integration notes
+.PHONY: a6-pin-table
+a6-pin-table:
+	python3 scripts/pin_table.py $(A6_DIR)/9_final.def doc/integration_pins_a6.rst
