@@ -558,3 +558,71 @@ the above-row store in one ``fakeram7_256x256`` and the color cache in two
      - ``make m5-power`` (R48: idle 0.826 mW, full 48.519 mW, SRAM views
        0.902 / 2.292 / 8.306 mW, 0.387 / 0.442 / 0.550 mW below release 2.0's
        R53 figures).
+
+Release 6.0 review
+------------------
+
+These findings were raised on the plan for the area recovery ``pcc_a6``,
+against release 2.0's netlists, flow and run records. The level is release
+2.0's block with less standard-cell area in a smaller L at 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AR-1
+     - high
+     - The levers were overstated. The 6,926 hold buffers are 575 um2, of
+       which the 2,634 on scan links are 204 um2, and only about 4,550 of the
+       9,223 flop-output inverters are their flop's only load. The realistic
+       sum needed both distance-stage levers, which both add delay to the
+       distance stage. The chains were stitched at global placement, before
+       any leaf exists, and a restitch after the tree stops on the spare
+       flops' tied clock pins.
+     - The lever table comes from the netlists (``make area-breakdown-r2``).
+       Both distance-stage levers were judged together at the trial, with the
+       repair they cost. The chains are stitched again after the tree in leaf
+       order with the spares skipped, and hold waits for the tree.
+     - R55 (the levers at global route, one at a time); R57 (271 scan-link
+       hold buffers of 4,615, 12,291.7 um2 of standard cells); ``make
+       a6-scan-sim`` and its fault.
+   * - AR-2
+     - high
+     - An outline derived at 57% from a first pass that still carried release
+       2.0's hold buffers would come out near 213 um wide and 45,090 um2,
+       over the goal.
+     - The outline is set once at the goal, 210.6 x 211.68 um (44,580.2
+       um2), before the first full pass.
+     - R56 and R57 (sign-off's ``goals``: die 44,580 um2; utilization
+       56.5%).
+   * - AR-3
+     - medium
+     - With release 2.0's abstract the 34 syntax pins on the notch's west edge
+       stay at x = 147.92 um, outside the smaller die, and a free pin
+       placement changes the order.
+     - The pins are copied edge by edge from release 2.0's abstract, and the
+       notch pins move with the inner corner. ``frozen`` keeps ports and pin
+       order only.
+     - Sign-off's ``frozen`` (R56, R57: 2 of 2); the pin table of the
+       integration notes (1.5 to 23.34 um from the corner).
+   * - AR-4
+     - medium
+     - The idle bar of 0.84 mW was 6.3% above release 2.0's 0.790 mW, and
+       closing the distance stage with SLVT cells would break even that.
+     - Idle standard cells at most 0.806 mW and partial load at most 10.08
+       mW. Slack beyond the target goes to area and leakage, and after routing
+       cells with slack go back from SLVT to LVT.
+     - ``make a6-power`` (R58: idle 0.724 mW, SLVT 7.8%).
+   * - AR-5
+     - medium
+     - Folding the flop-output inverters stores registers in the other
+       polarity, which the register policy kept for the RTL checks forbids.
+     - Shown on the trial netlist first, else only inverters that the logic
+       absorbs count.
+     - R55: synthesis without the same-polarity rule gave the same netlist,
+       so no inverter is folded and the lever is not taken.

@@ -8,12 +8,118 @@ behaviour are specified in *Lovell-PCC interface*. Release 3.0 is release
 2.0's RTL laid out afresh for 1.65 GHz in release 2.0's footprint. Release 2.0
 is laid out afresh in release 1.1's footprint and stops its clocks at idle.
 Release 1.1 is release 1.0's layout changed in metal only. Release 4.0 is a
-four-lane derivative in a rectangle, and release 5.0 the block with seven
-SRAMs, each with its own section below. Each figure names its run: R50 for
-release 5.0, R43 for release 4.0, R32 for release 3.0, R25 for release 2.0,
+four-lane derivative in a rectangle, release 5.0 the block with seven
+SRAMs and release 6.0 the block in a smaller L, each with its own section
+below. Each figure names its run: R59 for release 6.0, R50 for release 5.0, R43 for release 4.0, R32 for release 3.0, R25 for release 2.0,
 R23 for release 1.1 and R19 for release 1.0, where the row or the section says
 so, and R19 elsewhere. The
 runs are listed in ``runs/runs.rst``.
+
+Area recovery
+-------------
+
+The area recovery (release 6.0, level ``pcc_a6``) is release 2.0's block in a
+smaller L, for your next floorplan. Its function, handshakes, register map
+(``REVISION`` included), latencies in cycles, clock rate (1.5 GHz, 666.7 ps at
+SS), ten SRAMs, ports, pin order, port budgets and supply straps are release
+2.0's. Take its views from ``views_a6/``. The netlist is written by ``make
+a6-views`` into ``build/a6/views/release/pcc.v``. Its top module is also
+``pcc``.
+
+What changes is the outline, the pin positions on the notch edges, the area
+and the power:
+
+.. list-table:: Outline and area
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 6.0
+   * - die, bounding box
+     - 221.94 x 211.68 um, 46,980 um2
+     - 210.6 x 211.68 um, 44,580 um2
+   * - notch, from the die's origin
+     - (147.96, 105.84)
+     - (140.4, 105.84)
+   * - standard cells, spares in
+     - 13,757.7 um2
+     - 12,291.7 um2
+   * - utilization of the L core
+     - 57.5%
+     - 56.5%
+
+The notch stays a third of the width and half of the height, so the top arm
+is 7.56 um narrower. Every pin keeps its layer, shape, edge and order. The
+pins on the west and south edges stand where they stood in release 2.0, the
+34 syntax pins on the notch's west edge move 7.56 um west with it, and the 34
+on its south edge 7.584 um (158 M5 tracks). Every syntax pin lies 1.5 to
+23.34 um from the inner corner:
+
+.. include:: integration_pins_a6.rst
+
+.. list-table:: Power at TT, the SRAM views typical-only estimates
+   :header-rows: 1
+
+   * - Load
+     - Standard cells, release 2.0 / 6.0
+     - With the SRAM views, release 2.0 / 6.0
+   * - idle
+     - 0.790 / 0.724 mW
+     - 2.079 / 2.013 mW
+   * - partial
+     - 9.879 / 8.772 mW
+     - 12.613 / 11.502 mW
+   * - full
+     - 48.253 / 41.674 mW
+     - 57.110 / 50.492 mW
+
+Full load at SS and FF is 35.39 and 54.28 mW of standard cells, 1.327 nJ a
+block at TT. Leakage is 0.175 mW at TT against release 2.0's 0.263 mW, with
+7.8% of the cells in SLVT against 14.0%. No SRAM clock pin toggles at idle,
+and 99.4% of the flops are behind a clock gate.
+
+Setup slack is +10.2 ps at SS and hold +10.0 ps at FF in every mode
+(sign-off), SRAM input setup at SS at least +10.5 ps and input hold at FF at
+least +19.6 ps. The clock trees are the level's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Latest
+     - Skew at the registers
+   * - ``clk``
+     - SS
+     - 327.3 ps
+     - 350.6 ps
+     - 32.0 ps
+   * - ``clk``
+     - TT
+     - 244.8 ps
+     - 266.1 ps
+     - 29.9 ps
+   * - ``clk``
+     - FF
+     - 199.0 ps
+     - 218.0 ps
+     - 28.6 ps
+   * - ``reg_clk``
+     - SS
+     - 116.6 ps
+     - 118.2 ps
+     - 3.0 ps
+   * - ``reg_clk``
+     - TT
+     - 85.5 ps
+     - 86.9 ps
+     - 2.8 ps
+   * - ``reg_clk``
+     - FF
+     - 68.2 ps
+     - 69.9 ps
+     - 3.2 ps
 
 Memory derivative
 -----------------

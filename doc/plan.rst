@@ -1067,3 +1067,137 @@ its pin, and the round repeats until none is left (R40, R42).
          edge, above-row store in the north-west, lanes and accumulators in
          the middle, coder with the color cache and output FIFO on the east
          edge
+
+Area recovery
+-------------
+
+Release 6.0 (level ``pcc_a6``) is release 2.0's block in a smaller L for a
+parent's next floorplan: the same function, ten SRAMs, ports, pin order, port
+budgets and clock (1.5 GHz, 666.7 ps at SS), with at least 10% less
+standard-cell area in the final layout (at most 12,382 um2 against 13,758 um2,
+spares in) and at least 5% less die (at most 44,630 um2). The changes are
+chosen by the define ``PCC_AREA_RECOVERY`` in ``design_a6.json``, the level's
+constraints (``constraints/func_a6.sdc``), its layout settings
+(``flow/settings_a6.tcl``) and its synthesis effort (``mk/a6.mk``), so the
+design files of releases 2.0 to 5.0 still give their netlists byte for byte.
+
+Where the area is
+^^^^^^^^^^^^^^^^^
+
+``make area-breakdown-r2`` counts release 2.0's netlists by class, unit and
+cause from the kit's LEF sizes. Of the 13,757.7 um2 of R25's final layout, scan
+flops take 6,075.1 um2 and the 64 distance units 3,641.3 um2, of which 1,920
+operand flops and 1,920 palette-copy flops are the largest single item. The
+layout adds 2,709.6 um2 to synthesis, among them 6,926 hold buffers (575 um2,
+2,634 of them on scan links) and 762 clock-tree buffers (130.9 um2).
+
+Levers
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Change
+     - Measured gain
+   * - Operand isolation
+     - Each lane holds its pixel once (``pixel_operand``) and each distance unit
+       takes it through an AND isolation opened by a registered copy of its
+       operand enable. 1,920 flops and 64 clock gates go, 64 flops and 1,920
+       AND gates come.
+     - With the shared copies: 2,816 flops and 612 um2 less at synthesis, 1,085
+       um2 less at global route (first pass)
+   * - Shared palette copies
+     - The lanes read the copies of the first lane of their group
+       (``PCC_COPY_LANES``, 4): 1,440 copy flops and 48 clock gates go.
+     - Groups of four against pairs: 120 um2 less at synthesis, 176 um2 at
+       global route
+   * - Scan chains after the tree
+     - The chains are stitched again after the clock tree in leaf order, with
+       the spare flops left out, and hold waits for the tree.
+     - Scan-link hold buffers 2,634 to 254 at global route (first pass)
+   * - Placer buffering
+     - The placer's own repair passes keep no buffer (``keep_resize_below``
+       0); the repair stages buffer for the legal placement.
+     - 29 um2 at global route, setup +6.7 ps against +0.4 ps
+   * - Synthesis effort
+     - High effort for the level.
+     - 118 um2 less at synthesis, 125 um2 at global route
+   * - Slack for area
+     - The layout tool spends slack beyond the target on area and leakage
+       (``tools/layout_a6.tcl``).
+     - 51 um2 at global route, SLVT 16.9% against 19.0%
+   * - Threshold recovery
+     - After routing, cells with setup slack in hand go from SLVT to LVT
+       (``flow/vt_recover.tcl``).
+     - No area; SLVT 16.9% to 7.8%, idle power 0.829 to 0.724 mW
+
+Two levers were tried and not taken. The layout tool's power recovery
+(``repair_timing -recover_power``) took every move back on the placed and the
+global-routed layout, saving no area. The flop-output inverters cannot fold
+into the logic, since synthesis keeps every register in its own polarity under
+the register policy that sign-off's ``rtl`` check needs: a synthesis without
+the same-polarity rule gave the same netlist (10,436.3 um2, 8,121 inverters on
+flop outputs). Only inverters that the logic absorbs count, as before.
+
+The isolation adds an AND gate to the distance stage, which the shared copies
+also load. Placed, the distance class keeps +16.3 ps at SS (R55), and routed
+the worst path of the block is still a distance register.
+
+Outline
+^^^^^^^
+
+The L keeps release 2.0's height (211.68 um) and notch shares, a third of the
+width and half of the height. The goal allows 44,630 / 211.68 = 210.84 um of
+width, and the widest outline step of 0.54 um under that is 210.6 um, so the
+die is 210.6 x 211.68 um (44,580.2 um2) with the notch from (140.4, 105.84).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Area (um2)
+     - Derivation
+   * - L core
+     - 36,242.4
+     - (210.6 - 2.16)(211.68 - 2.16) - 70.2 x 105.84
+   * - Macros and taps
+     - 8,196.0
+     - The ten SRAMs (8,047.9) and 5,079 taps (148.1)
+   * - Cells at 57%
+     - 12,462.1
+     - 0.57 x 36,242.4 - 8,196.0
+   * - Cells at the goal
+     - 12,382
+     - 56.8% of the core with the macros and taps
+
+The outline was set once, before the first full pass. The west column keeps
+release 2.0's stack, and the top arm loses 7.56 um: the color-cache banks and
+the output FIFO move west with the notch, and 14.2 um of field remain between
+the above-row store's channel (63.16 um) and the first cache bank (77.33 um).
+
+Pins
+^^^^
+
+Every pin keeps the layer, shape and edge of release 2.0's abstract
+(``views_r2/pcc.lef``). The 253 pixel pins on the west edge and the 113
+register, clock and scan pins on the south edge stand where they stood. The 34
+syntax pins on the notch's west edge move 7.56 um west with it, and the 34 on
+its south edge move 158 M5 tracks (7.584 um), so that each stays on its track.
+Every syntax pin lies 1.5 to 23.34 um from the inner corner, within the 24 um
+where the output registers stand. The ports and their order are release 2.0's
+(sign-off's ``frozen`` on ``ports`` and ``pin_order``), and the pin table of
+the new outline is in the integration notes.
+
+Scan chains and hold
+^^^^^^^^^^^^^^^^^^^^
+
+The chains are stitched by place after global placement, as in release 2.0, so
+that placement sees them. After the clock tree each clock's scan flops are
+grouped by the leaf net at their clock pins, the leaves ordered along a Hilbert
+curve by their flops' mean place and the flops of a leaf along it, and the
+order is cut into chains of equal length (16 of 820 or 821 on ``clk``, one of
+112 on ``reg_clk``). The spare flops, whose clock pins are tied, are left out.
+Buffers that fed only the old links are removed. The 16 chains on ``clk`` run
+through 33 to 72 leaves each, so most links join two flops of one leaf. Hold
+is repaired only behind the tree, where the skew is known.

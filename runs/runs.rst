@@ -4,7 +4,9 @@ Runs
 Every run is at full size, eight lanes, with 4 threads, and repeats exactly at
 that thread count, but for R36 to R45, which are the four-lane derivative
 ``pcc_l4`` at 666.7 ps in ``build/l4``. R47 to R52 are the memory derivative
-``pcc_m5`` at 666.7 ps in ``build/m5``, and R53 is release 2.0's power. Slack is in ps, at SS for setup and FF
+``pcc_m5`` at 666.7 ps in ``build/m5``, and R53 is release 2.0's power. R54
+is a proof, and R55 to R61 are the area recovery ``pcc_a6`` at 666.7 ps in
+``build/a6`` and folders beside it. Slack is in ps, at SS for setup and FF
 for hold, from the flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
 where the row says so. Overflow counts global-routing edges over the adjusted
 capacity. DRC counts the router's markers in the final stage. Area is the
@@ -848,6 +850,56 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r47_r53_release_5_0.rst``
+   * - R54
+     - 68dcfee
+     - proof of release 5.0's ``merge_from_hit`` plant on the escape coder: equal by k-induction at depth 2 in 161 s; the stale half-word plant gives a counterexample
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r54_merge_from_hit.rst``
+   * - R55
+     - 1f45107 to 41bf891
+     - area recovery ``pcc_a6``, the levers one at a time to global route (P1, T2 to T6); the last, T6, routed
+     - +0.4 to +8.7
+     - 0
+     - +10.0 to +10.2
+     - 3 to 30
+     - 136 (T5, T6)
+     - 12,673.1 to 12,290.9
+     - ``r55_r61_release_6_0.rst``
+   * - R56
+     - 57fc6d0
+     - first full pass to GDS, whole ``signoff run``: 29 passed, ``record`` failed (no recorded run yet); idle power over its bar
+     - +10.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 11
+     - 136
+     - 12,342.4
+     - ``r55_r61_release_6_0.rst``
+   * - R57
+     - 41bf891
+     - second pass (slack for area, threshold recovery) to GDS and views, whole ``signoff run``: 29 passed, ``record`` failed
+     - +7.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 3
+     - 136
+     - 12,291.7
+     - ``r55_r61_release_6_0.rst``
+   * - R58
+     - a3dd497
+     - own checks of ``pcc_a6`` with their planted faults on R57's layout in ``build/a6``, power against release 2.0 (R53)
+     - +5.3
+     - 0
+     - +10.2
+     - 3
+     - 136
+     - 12,291.7
+     - ``r55_r61_release_6_0.rst``
 
 Own measurements
 ----------------

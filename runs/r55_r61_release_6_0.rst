@@ -1,0 +1,328 @@
+R55 to R61: release 6.0, the area recovery
+==========================================
+
+Release 6.0 (level ``pcc_a6``) is release 2.0's block in a smaller L at 1.5
+GHz. The define ``PCC_AREA_RECOVERY`` in ``design_a6.json`` selects the RTL
+changes, and the level's own constraints, layout settings and synthesis effort
+select the rest, so the design files of releases 2.0 to 5.0 build the same
+netlists as before. Their synthesis netlists were checked byte for byte after
+the RTL change (``build/r2``, ``build/pcc``, ``build/l4`` and ``build/m5``
+against a new synthesis), and release 3.0's whole flow gave R32's final DEF
+again after the flow scripts changed. ``make a6`` builds the level in
+``build/a6``.
+
+Where the area is
+-----------------
+
+``make area-breakdown-r2`` and ``make a6-area-breakdown`` count each netlist
+with ``scripts/area_breakdown.py`` from the kit's LEF sizes. Taps and fillers
+are left out. Release 2.0's figures are R25's netlists, and the level's are
+the second pass (R57), whose synthesis is the first pass's too.
+
+.. list-table:: Standard cells by class, cells / um2
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0, synthesis
+     - Release 2.0, final
+     - ``pcc_a6``, synthesis
+     - ``pcc_a6``, final (R56)
+     - ``pcc_a6``, final (R57)
+   * - Scan flops
+     - 0 / 0
+     - 16,605 / 6,075.1
+     - 0 / 0
+     - 13,309 / 4,933.9
+     - 13,309 / 4,935.2
+   * - Other flops
+     - 16,571 / 4,837.5
+     - 30 / 8.9
+     - 13,275 / 3,878.9
+     - 30 / 8.9
+     - 30 / 8.8
+   * - Logic
+     - 41,805 / 5,432.8
+     - 42,718 / 5,542.1
+     - 43,876 / 5,593.8
+     - 44,698 / 5,703.3
+     - 44,644 / 5,693.1
+   * - Buffers
+     - 81 / 11.7
+     - 10,752 / 1,023.0
+     - 145 / 18.0
+     - 8,178 / 790.1
+     - 7,650 / 742.7
+   * - Inverters
+     - 14,589 / 650.0
+     - 16,906 / 840.0
+     - 13,701 / 620.7
+     - 15,037 / 725.5
+     - 15,051 / 729.1
+   * - Clock gates
+     - 442 / 116.0
+     - 506 / 268.6
+     - 330 / 86.6
+     - 394 / 180.7
+     - 394 / 182.8
+   * - All
+     - 73,488 / 11,048.1
+     - 87,517 / 13,757.7
+     - 71,327 / 10,198.0
+     - 81,646 / 12,342.4
+     - 81,078 / 12,291.7
+
+The script counts the 85 clock inverters of release 2.0 as inverters, which
+the plan's count put under logic, and shows the 30 unscanned synchronizer
+flops apart.
+
+.. list-table:: Cells the layout added, by cause, cells / um2
+   :header-rows: 1
+
+   * - Cause
+     - Release 2.0
+     - R56
+     - R57
+   * - Hold buffers on scan links
+     - 2,634 / 204.1
+     - 263 / 20.8
+     - 271 / 21.5
+   * - Hold buffers at SRAM inputs
+     - 1,308 / 108.6
+     - 1,224 / 100.4
+     - 1,216 / 98.5
+   * - Hold buffers on functional paths
+     - 2,969 / 260.7
+     - 3,740 / 329.6
+     - 3,128 / 275.5
+   * - Timing repair buffers and inverters
+     - 4,952 / 435.4
+     - 1,487 / 95.6
+     - 1,596 / 106.4
+   * - Rebuilt logic of timing repair
+     - 932 / 99.3
+     - 804 / 83.6
+     - 649 / 68.3
+   * - Electrical repair buffers
+     - 185 / 21.3
+     - 1,228 / 124.1
+     - 1,201 / 118.9
+   * - Port buffers
+     - 411 / 33.2
+     - 411 / 32.3
+     - 411 / 31.0
+   * - Clock tree buffers
+     - 762 / 130.9
+     - 810 / 138.9
+     - 885 / 150.6
+   * - Spare cells
+     - 960 / 110.1
+     - 960 / 110.1
+     - 960 / 110.1
+
+Release 2.0's hold split follows each buffer chain to its end pins, which
+gives 2,634 / 1,308 / 2,969 and 15 chains that end at two kinds, against the
+plan's 2,628 / 1,233 / 3,065. The functional hold buffers went up in R56,
+once the placer kept none of its own buffers and hold waited for the tree,
+and came back near release 2.0's count in R57. Of the flop-output
+inverters, 7,365 stand in R57 (release 2.0: 9,243), 2,426 of them their flop's
+only load beside the scan link.
+
+R55: the levers, one at a time
+------------------------------
+
+Every lever was judged by a full run to global route with the others held
+(4 threads, ``build/a6*`` folders of their own), reading the flow's report of
+the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against the one before
+     - Area at global route
+     - Setup / hold
+     - SLVT
+   * - P1
+     - operand isolation and palette copies shared by lane pairs, the smaller
+       L, chains restitched after the tree, hold after the tree
+     - 12,673.1
+     - +0.4 / +10.0
+     - 15.5%
+   * - T2
+     - the placer keeps none of its own buffers
+     - 12,643.8
+     - +6.7 / +10.2
+     - 16.8%
+   * - T3
+     - copies shared by groups of four lanes
+     - 12,467.3
+     - +7.9 / +10.0
+     - 18.0%
+   * - T4
+     - synthesis at high effort (the first full pass, R56)
+     - 12,342.1
+     - +0.6 / +10.0
+     - 19.0%
+   * - T5
+     - slack beyond the target spent on area and leakage
+     - 12,290.9
+     - +8.7 / +10.0
+     - 16.9%
+   * - T6
+     - threshold recovery after routing (the second pass, R57)
+     - 12,290.9 (12,291.7 routed)
+     - +5.3 / +10.2 routed
+     - 7.8% routed
+
+At P1 the scan-link hold buffers fell from release 2.0's 2,634 to 254. T3
+synthesized to 120 um2 less than T2 and T4 to 118 um2 less than T3 (release
+2.0's clock and constraints). The locked bench passed all 12 runs with the
+define at every step, with 47.75 cycles a block.
+
+Two levers of the plan were tried and not taken:
+
+- ``repair_timing -recover_power`` on the placed layout (setup margin 0 and
+  5 ps, 50% and 100% of paths) and on the global routes took every step
+  back: ``RSZ-9930 The repair is taken back ... it saved no area, or it cost
+  slack``.
+- The flop-output inverters: synthesis without the same-polarity rule gave
+  the same netlist, 10,436.3 um2 with 8,121 inverters on flop outputs,
+  because the register policy that sign-off's ``rtl`` check needs already
+  keeps each register in its own polarity (AR-5).
+
+The trial by unit (``make synth-units-r2 synth-units-a6``, the modules kept)
+puts all of the saving in the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0, cells / um2
+     - ``pcc_a6``, cells / um2
+     - Change, um2
+   * - Lanes
+     - 30,232 / 4,279.8
+     - 25,992 / 3,310.4
+     - -969.4
+   * - Coder
+     - 17,681 / 2,774.2
+     - 17,353 / 2,761.3
+     - -12.9
+   * - Accumulators and dividers
+     - 13,507 / 1,923.2
+     - 14,189 / 1,944.4
+     - +21.2
+   * - Seeder
+     - 3,896 / 513.2
+     - 3,718 / 503.7
+     - -9.5
+   * - Rest
+     - 9,985 / 1,678.5
+     - 10,075 / 1,677.7
+     - -0.8
+   * - All
+     - 75,301 / 11,168.9
+     - 71,327 / 10,197.5
+     - -971.4
+
+Flat, the level synthesizes to 71,327 cells and 10,198.0 um2 (release 2.0:
+73,488 and 11,048.1), 13,275 flops (16,571), 13,701 inverters (14,589) and
+6.9% SLVT (5.6%).
+
+R56: the first full pass
+------------------------
+
+Commit 57fc6d0 in ``build/a6``: 12,342.4 um2, 81,646 cells, setup +0.5 ps
+and hold +8.1 ps in the flow's report, 136 router markers at the notch as in
+every L. Placed, every path class is positive at SS with scan flops, gates,
+OCV and uncertainty (``make a6-path-classes``):
+
+::
+
+    class                stage         ends     <0   <-30     worst      area
+    ports                -              560      0      0      48.0     271.8
+    sram_inputs          -             1074      0      0      81.6     191.8
+    distance             t to t+1      1534      0      0      16.3    2219.8
+    argmin               t+1 to t+2     144      0      0      25.7     578.4
+    divider              t+4 to t+8    2302      0      0      18.4    1303.2
+    palette_broadcast    t+8 to t+9     959      0      0      95.2     262.3
+    other                -            17878      0      0      24.5    5359.1
+
+A whole ``signoff run`` on it took 42 minutes: ``SIGNOFF FAIL pcc_a6 (not
+signed off): 29 passed; failed: record; not applicable: antenna, rebuilt,
+levels, faults``, with setup +10.2 ps and hold +10.0 ps. ``frozen`` passed 2 of
+2 against release 2.0's final DEF. Its power at TT missed the idle bar: 0.885
+mW of standard cells against 0.806 mW (leakage 0.305 mW at 19.0% SLVT, the
+tree up to the gates 0.497 mW).
+
+R57: the second pass
+--------------------
+
+Commit 41bf891, the first pass with T5 and T6. The layout tool spends slack
+beyond the target on area and leakage, and after routing 7,322 cells go from
+SLVT to LVT in five rounds (60, 40, 30, 20 and 15 ps), every round's cells
+that take the worst slack under 5 ps going back. Built in ``build/a6_p2`` and
+again in ``build/a6``, both final DEFs are sha256 08763fad..., the digest in
+``release_6_0/final_def.sha256``.
+
+12,291.7 um2 of standard cells, 10.7% under release 2.0's 13,757.7 um2, 81,078
+cells, utilization 56.5%, SLVT 7.8%, 3 global-route edges over the adjusted
+capacity (all with free tracks), 136 router markers at the notch. A whole
+``signoff run`` on it took 42 minutes: 29 passed, only ``record`` failing,
+setup +7.5 ps at SS and hold +10.1 ps at FF in every mode, IR drop 1.39% on
+``VDD`` and 2.34% on ``VSS``, mutants 100% and control mutants 95%. The VSS
+worst point is at (16.98, 111.24) um, a rail end at the top of the upper
+pixel-buffer bank beside the ingress column:
+
+.. image:: drop_map_a6.png
+   :alt: Static drop of the area recovery, VDD and VSS, each titled with its
+         run, net and worst drop, the VSS worst point at a rail end above the
+         upper pixel-buffer bank
+
+The congestion map of the global route over the narrower top arm (40 to
+140.4 um, 105.84 to 211.68 um, ``make a6-congestion-map``) shows the seeder's
+field between the above-row store's channel and the color cache no fuller
+than the lanes' field:
+
+.. image:: congestion_a6.png
+   :alt: Routing congestion of the top arm: the above-row banks, the seeder's
+         field, the four color-cache banks and the output FIFO banks
+
+R58: own checks and power on the second pass
+--------------------------------------------
+
+Each own check of the level ran on ``build/a6`` with its planted faults and
+passed. Power at TT, from the bench's runs on the routed netlist, against
+release 2.0 under the same rules (R53):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells, release 2.0 / 6.0
+     - With the SRAM views, release 2.0 / 6.0
+     - Bar
+   * - idle
+     - 0.790 / 0.724 mW
+     - 2.079 / 2.013 mW
+     - 0.806 mW and 15% of full / 2.12 mW
+   * - partial
+     - 9.879 / 8.772 mW
+     - 12.613 / 11.502 mW
+     - 10.08 mW and 50% of full / 12.85 mW
+   * - full
+     - 48.253 / 41.674 mW
+     - 57.110 / 50.492 mW
+     - 49.2 mW / 58.2 mW
+
+Full load at SS is 35.39 mW and at FF 54.28 mW of standard cells, 1.327 nJ a
+block at TT (release 2.0: 1.536 nJ). Leakage is 0.175 mW against R53's 0.263
+mW, at 7.8% SLVT against 14.0%. Idle is 1.7% and partial load 21.0% of full.
+13,201 of 13,275 flops (99.4%) are behind a clock gate, and the 74 others are
+listed by block. No SRAM clock pin toggles at idle. At partial load the 32
+distance units of unused entries hold their operands (0 toggles over 3,888
+cycles), where the used ones toggle 0.031 a bit a cycle against release 2.0's
+0.029 (``make a6-operand-toggles``).
+
+SRAM input setup at SS is at least +10.5 ps (color-cache bank 1) and input
+hold at FF at least +19.6 ps (pixel-buffer bank 1), ``make a6-sram-clock``.
