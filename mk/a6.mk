@@ -168,12 +168,12 @@ r6-check:
 	@test -f $(R6_DIGEST) || { echo "FAIL r6: $(R6_DIGEST) is missing, release 6.0 has no recorded final DEF"; exit 1; }
 	$(call digest_check,$(A6_DIR),$(R6_DIGEST),r6,6.0)
 
-# Continuous integration: the locked bench with the level's define, the operand toggles at partial load with
-# their fault, the level to GDS held to release 6.0's digest, the floorplan check with its faults and the
+# Continuous integration: the locked bench with the level's define and the lanes' plants, the operand toggles
+# at partial load with their fault, the level to GDS held to release 6.0's digest, the floorplan check with its faults and the
 # placed path classes
 .PHONY: ci-a6
 ci-a6:
-	$(MAKE) --no-print-directory a6-bench a6-operand-toggles a6-operand-toggles-fault
+	$(MAKE) --no-print-directory a6-bench a6-plants a6-operand-toggles a6-operand-toggles-fault
 	$(MAKE) --no-print-directory a6
 	$(MAKE) --no-print-directory r6-check
 	$(MAKE) --no-print-directory a6-check-floorplan a6-path-classes
@@ -184,7 +184,8 @@ ci-a6:
 # The checks' make is named through A6_CHECK, not written out as $(MAKE), so that make -n prints the sign-off
 # instead of starting it.
 A6_SIGNOFF_CONFIG := signoff/pcc_a6.toml
-A6_OWN_CHECKS := a6-bench a6-operand-toggles a6-operand-toggles-fault \
+A6_OWN_CHECKS := a6-bench a6-plants proof-a6-lanes proof-a6-lanes-fault proof-a6-open-isolation \
+  a6-operand-toggles a6-operand-toggles-fault \
   proof-merge-from-hit proof-merge-from-hit-fault a6-check-floorplan a6-check-route a6-check-route-faults \
   a6-check-notch a6-check-notch-fault a6-scan-sim a6-scan-sim-fault a6-equiv a6-equiv-fault a6-power \
   a6-power-faults a6-idle-activity a6-idle-activity-fault a6-sram-clock a6-metrics a6-metrics-fault \

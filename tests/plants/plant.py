@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the RTL with one planted fault of the clock gating or of the wide color cache."""
+"""Copy the RTL with one planted fault of the clock gating, the wide color cache or the lanes' area recovery."""
 
 import argparse
 import pathlib
@@ -73,6 +73,43 @@ FAULTS = {
     "sram_gate_write_only": ("rtl/pcc_sram_256x64.sv",
                              ".enable     (enable),",
                              ".enable     (enable & write),"),
+    # The isolation stays open, so every unit sees the held pixel. The distances are loaded only when the
+    # unit's entry is in the pass, so this changes the power alone.
+    "a6_open_isolation": ("rtl/pcc_distance_unit.sv",
+                          "assign operand = pixel & {PIXEL_BITS{operand_live}};",
+                          "assign operand = pixel & {PIXEL_BITS{1'b1}};"),
+    # Each unit's isolation is opened by the enable of the next entry
+    "a6_isolation_next_entry": ("rtl/pcc_lane.sv",
+                                ".operand_live   (operand_live[e]),",
+                                ".operand_live   (operand_live[(e + 1) % ENTRIES]),"),
+    # The isolation follows the operand enable of the current cycle, a cycle late for the distance
+    "a6_live_unregistered": ("rtl/pcc_lane.sv",
+                             ".operand_live   (operand_live[e]),",
+                             ".operand_live   (operand_enable[e]),"),
+    # The sharing lanes keep copies, and the first lane of each group reads its own outputs in a loop
+    "a6_copy_parity": ("rtl/pcc_engine.sv",
+                       ".OWN_COPY(l % COPY_LANES == 0),",
+                       ".OWN_COPY(l % COPY_LANES != 0),"),
+    # Each sharing lane reads the copies of the lane above it, which the top lane does not have
+    "a6_shared_from_next": ("rtl/pcc_engine.sv",
+                            ".shared_copy    (lane_copy[l - l % COPY_LANES]),",
+                            ".shared_copy    (lane_copy[l + 1]),"),
+    # A sharing lane's unit reads the group's copy of the next entry
+    "a6_shared_next_entry": ("rtl/pcc_lane.sv",
+                             ".entry          (OWN_COPY ? palette[e] : shared_copy[e]),",
+                             ".entry          (OWN_COPY ? palette[e] : shared_copy[(e + 1) % ENTRIES]),"),
+    # A first beat's distance enables follow the palette of the chain now waiting, not the pass's entries
+    "a6_distance_from_source": ("rtl/pcc_scheduler.sv",
+                                "(arrive.first ? pass_entries : entry_active);",
+                                "(arrive.first ? valid_source : entry_active);"),
+    # The distance adder drops the carry out of component 0
+    "a6_distance_carry": ("rtl/pcc_distance_unit.sv",
+                          "assign partial_carry = {majority[D-2:0], carry_0[W]};",
+                          "assign partial_carry = {majority[D-2:0], 1'b0};"),
+    # The argmin gives a tie to the higher entry
+    "a6_argmin_ties": ("rtl/pcc_argmin.sv",
+                       "beats[i][j] = ~entry_valid[j] | (distance[i] <= distance[j]);",
+                       "beats[i][j] = ~entry_valid[j] | (distance[i] < distance[j]);"),
 }
 
 
