@@ -590,7 +590,8 @@ against release 2.0's netlists, flow and run records. The level is release
        order with the spares skipped, and hold waits for the tree.
      - R55 (the levers at global route, one at a time); R57 (271 scan-link
        hold buffers of 4,615, 12,291.7 um2 of standard cells); ``make
-       a6-scan-sim`` and its fault.
+       a6-scan-sim`` and its fault; ``make proof-a6-lanes`` and ``make
+       a6-plants`` for the two distance-stage levers.
    * - AR-2
      - high
      - An outline derived at 57% from a first pass that still carried release

@@ -127,6 +127,69 @@ and came back near release 2.0's count in R57. Of the flop-output
 inverters, 7,365 stand in R57 (release 2.0: 9,243), 2,426 of them their flop's
 only load beside the scan link.
 
+The lanes against release 2.0
+-----------------------------
+
+Only the lanes change, so the proof takes one group of four lanes, the first
+keeping its copies and the others reading them, against four of release 2.0's
+lanes fed the same inputs (``make proof-a6-lanes``, ``tests/formal``). Flags
+in the miter track which registers have been loaded since the start, and each
+output that the engine reads (``nearest``, ``distant``, ``pixel_out``,
+``index``, ``changed`` and ``palette_copy`` of every lane) is compared once
+everything behind it has been loaded. Each unit's distance logic is cut to a
+free value, equal in both groups where operand and copy are equal, and a task
+of its own proves that logic the same function in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Result
+   * - base case
+     - ABC ``bmc3``, 8 steps (4 cycles)
+     - no output asserted in 8 frames, 145 s
+   * - induction
+     - SymbiYosys with Yices, depth 8
+     - temporal induction successful, 46 s
+   * - distance function
+     - SymbiYosys with Yices, 1 step
+     - pass, 20 s
+   * - scheduler's enable rule
+     - ABC ``pdr`` on the scheduler's RTL
+     - proved, under a second
+
+The assumptions are that the lanes' inputs change once a cycle, that
+``scan_en`` is 0, that every lane of the group takes the same enables, palette
+and copy enable (the engine's wiring, copied into the group's wrapper), and
+that a distance enable of entry e is high only where the operand enable of e
+and ``input_valid`` were both high the cycle before. The last is proved on the
+scheduler's RTL from reset with its other inputs free. The stronger relations
+"operand enable only with ``input_valid``" and "distance enable equals the
+operand enable a cycle before" fail in the cycle after a core reset in
+mid-operation, since the operand enables have no reset, so the proof uses the
+one-way rule alone.
+
+Five planted faults each give a counterexample (``make
+proof-a6-lanes-fault``, 133 s): the isolation opened by the unregistered
+enable, a sharing lane reading the next entry's copy, ties given to the higher
+entry, a first beat's distance enables taken from the waiting chain's palette,
+and the distance adder without component 0's carry. Six mutants of the
+changed logic ran through the locked bench with the define (``make
+a6-plants``). Five fail it: the isolation opened by the next entry's enable
+(10 of 12 runs), the unregistered enable, the copy owners inverted, the
+copies read from the lane above, and a sharing lane reading the next entry.
+The isolation held open passes it, since the distance registers load only for
+the pass's entries, and is listed as a miss: ``make proof-a6-open-isolation``
+proves it leaves the lanes' outputs as they are (188 s), and ``make
+a6-operand-toggles-fault`` fails on it, since the unused units then toggle.
+
+The engine's wiring of the groups is outside the proof, so its two mutants are
+covered by the bench alone. The scheduler's plant above (a first beat's
+distance enables from the waiting chain's palette) passes the locked bench.
+It may be harmless where a chain's valid flags never change between its first
+beat's waiting and arrive stages, which was not checked.
+
 R55: the levers, one at a time
 ------------------------------
 
