@@ -128,9 +128,11 @@ a6-bench:
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(A6_DESIGN) BENCH_DIR=$(A6_DIR)/bench bench-lanes8
 
 # Hand-off views, each read back, the same read-backs on planted faults, and the committed copies
+# The views are written from release 6.0's layout only, which is held as it is once its digest passes.
 .PHONY: a6-views a6-views-faults a6-views-commit
 a6-views:
-	$(A6_MAKE) views-release
+	$(MAKE) --no-print-directory r6-check
+	$(A6_MAKE) -o $(A6_DIR)/9_final.odb -o $(A6_DIR)/9_final.gds views-release
 a6-views-faults:
 	$(A6_MAKE) views-faults
 a6-views-commit:
@@ -142,8 +144,9 @@ a6-congestion-map:
 
 # Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
 .PHONY: a6-drc-windows
+# Sign-off cuts the smaller die into 22 x 22 windows, where release 2.0's took 23 x 22.
 a6-drc-windows:
-	$(A6_MAKE) drc-windows DRC_RUNS="$(DRC_RUNS)"
+	$(A6_MAKE) drc-windows DRC_RUNS="$(DRC_RUNS)" DRC_DIE="210.6 211.68" DRC_GRID="--columns 22 --rows 22"
 
 # Picture of the static drop from sign-off's IR reports, a titled panel a net
 # DROP_PANELS names each panel as TITLE@NET=CSV, from a sign-off run's ir folder.

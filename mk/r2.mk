@@ -46,6 +46,6 @@ signoff-r2: r2-views eco1
 # Windows that sign-off's DRC drew on the final layout over the runs named in DRC_RUNS, and those never drawn
 .PHONY: drc-windows
 drc-windows: $(BUILD_DIR)/9_final.def scripts/drc_windows.py
-	$(PYTHON_EXE) scripts/drc_windows.py --die $(ECO_DIE) \
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(or $(DRC_DIE),$(ECO_DIE)) $(DRC_GRID) \
 	  --notch $(shell sed -n 's/^DIEAREA ( 0 0 ) ( 0 [0-9]* ) ( \([0-9]*\) [0-9]* ) ( [0-9]* \([0-9]*\) ).*/\1e-3 \2e-3/p' $(BUILD_DIR)/9_final.def) \
 	  --report $(BUILD_DIR)/drc_windows.txt $(DRC_RUNS)

@@ -86,7 +86,7 @@ def main():
                 undecided.append((clip, candidates))
 
         # A clip located by a few shapes takes the one candidate that no other clip of the run holds. Where
-        # two are free it is left out, so that the windows counted as drawn never include a guess.
+        # two are free, or none, it is left out, so that the windows counted as drawn never include a guess.
         unlocated = []
         for clip, candidates in undecided:
             free = [place for place in candidates if place not in places]
@@ -95,7 +95,9 @@ def main():
             elif free:
                 unlocated.append(f"{os.path.basename(clip)} (one of " + " ".join(f"{c},{r}" for c, r in free) + ")")
             else:
-                sys.exit(f"drc_windows: {clip} has no free window among {candidates}")
+                # Its one candidate is held by a clip located by its cuts, so its shapes reach past its own
+                # window, and it is left out rather than placed
+                unlocated.append(f"{os.path.basename(clip)} (held: " + " ".join(f"{c},{r}" for c, r in candidates) + ")")
         if len(places) + len(unlocated) != len(clips):
             sys.exit(f"drc_windows: {run}: {len(clips)} clips fall in {len(places)} windows")
         drawn[run] = places
