@@ -19,6 +19,26 @@ pcc,setup_slack_ns,0.016638
 pcc,synth_cells,76626
 pcc,timed_endpoints,103933
 pcc,wire_length_um,663894
+pcc_a6,bench_cycles_per_block,47.75
+pcc_a6,bench_full_load_end_ns,5649.8
+pcc_a6,bench_full_load_start_ns,1766.5
+pcc_a6,bench_idle_end_ns,3133.9
+pcc_a6,bench_idle_start_ns,465.9
+pcc_a6,bench_partial_end_ns,5011.5
+pcc_a6,bench_partial_start_ns,405.2
+pcc_a6,cell_area_um2,12291.7
+pcc_a6,core_area_um2,43672.3
+pcc_a6,die_area_um2,44579.8
+pcc_a6,excepted_endpoints,340
+pcc_a6,exceptions,26
+pcc_a6,hold_slack_ns,0.010105
+pcc_a6,max_delays_ns,15.6667
+pcc_a6,period_ns,0.6667
+pcc_a6,power_mw,67.6708
+pcc_a6,setup_slack_ns,0.007474
+pcc_a6,synth_cells,71327
+pcc_a6,timed_endpoints,83905
+pcc_a6,wire_length_um,642535
 pcc_eco1,bench_cycles_per_block,47.75
 pcc_eco1,bench_full_load_end_ns,5649.8
 pcc_eco1,bench_full_load_start_ns,1766.5
