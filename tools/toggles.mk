@@ -15,7 +15,7 @@ TOGGLES_CYCLES ?= 3888
 # Sources, bench defines and clock of each build
 # a6 is release 6.0 with the area recovery, r2 release 2.0 at its own clock, and open a copy of a6 whose
 # units take the pixel with the isolation held open.
-toggles_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
+toggles_field = $(if $(wildcard $(1)),$(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))'))
 toggles_rtl_a6 := $(call toggles_field,design_a6.json,d["files"])
 toggles_bench_a6 := $(call toggles_field,design_a6.json,d["bench"]["files"])
 toggles_defines_a6 := $(call toggles_field,design_a6.json,d["bench"].get("defines", []))
