@@ -71,6 +71,110 @@ the second pass (R57), whose synthesis is the first pass's too.
      - 81,646 / 12,342.4
      - 81,078 / 12,291.7
 
+.. list-table:: Final netlists by unit, cells / um2 (units of unnamed cells by the registers they feed)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0
+     - R57
+     - Change, um2
+   * - Distance units
+     - 21,538 / 3,641.3
+     - 19,268 / 2,465.1
+     - -1,176.1
+   * - Lanes, less their distance units
+     - 6,931 / 1,107.1
+     - 7,284 / 1,197.6
+     - +90.5
+   * - Accumulators
+     - 7,097 / 1,097.8
+     - 7,432 / 1,114.4
+     - +16.5
+   * - Hold and repair buffers
+     - 12,063 / 1,031.3
+     - 7,432 / 622.5
+     - -408.8
+   * - Dividers
+     - 7,090 / 991.8
+     - 7,184 / 991.8
+     - -0.0
+   * - Result buffer
+     - 4,512 / 990.7
+     - 4,571 / 994.2
+     - +3.6
+   * - Seeder
+     - 3,928 / 539.7
+     - 3,764 / 533.7
+     - -6.0
+   * - Ingress
+     - 1,720 / 479.9
+     - 1,705 / 477.7
+     - -2.2
+   * - Predictor
+     - 2,387 / 467.4
+     - 2,403 / 469.2
+     - +1.7
+   * - Pixel buffer
+     - 2,275 / 464.5
+     - 2,073 / 456.7
+     - -7.8
+   * - Escape coder
+     - 2,059 / 406.6
+     - 2,093 / 410.8
+     - +4.3
+   * - Palette mapper
+     - 2,326 / 333.5
+     - 2,276 / 333.3
+     - -0.2
+   * - Output FIFO
+     - 1,994 / 321.7
+     - 1,927 / 317.9
+     - -3.8
+   * - Central palette
+     - 1,399 / 288.5
+     - 1,378 / 287.1
+     - -1.3
+   * - Above-row store
+     - 1,528 / 276.2
+     - 1,544 / 275.4
+     - -0.8
+   * - Run coder
+     - 1,787 / 264.1
+     - 1,762 / 264.1
+     - +0.0
+   * - Scheduler
+     - 763 / 154.0
+     - 764 / 152.8
+     - -1.2
+   * - Chunk sequencer
+     - 1,039 / 147.1
+     - 1,037 / 150.3
+     - +3.2
+   * - Clock tree
+     - 762 / 130.9
+     - 885 / 150.6
+     - +19.6
+   * - Escape emitter
+     - 822 / 126.6
+     - 783 / 127.1
+     - +0.5
+   * - Escape selector
+     - 534 / 121.6
+     - 590 / 127.7
+     - +6.1
+   * - Packer
+     - 894 / 111.5
+     - 865 / 110.9
+     - -0.6
+   * - Spare cells
+     - 960 / 110.1
+     - 960 / 110.1
+     - +0.0
+   * - Register file
+     - 423 / 75.4
+     - 417 / 74.8
+     - -0.6
+
 The script counts the 85 clock inverters of release 2.0 as inverters, which
 the plan's count put under logic, and shows the 30 unscanned synchronizer
 flops apart.
@@ -389,3 +493,85 @@ cycles), where the used ones toggle 0.031 a bit a cycle against release 2.0's
 
 SRAM input setup at SS is at least +10.5 ps (color-cache bank 1) and input
 hold at FF at least +19.6 ps (pixel-buffer bank 1), ``make a6-sram-clock``.
+
+R59: the recorded run
+---------------------
+
+``make signoff`` on a clean clone of a3dd497 in ``/work/rec_a6``, with an empty
+build folder and an empty HOME, took 118 minutes 46 seconds. It built releases
+1.0 to 5.0 and held each final DEF to its digest, built the level to GDS with
+its views, ran the whole sign-off of ``pcc_a6`` with ``--record`` and then
+every own check of the level:
+
+::
+
+    SIGNOFF PASS pcc_a6: 30 passed; not applicable: antenna, levels, faults, record
+    PASS r5: build/m5/9_final.def is release 5.0's final DEF (sha256 d32fd5ec0d8f2110)
+    PASS r6: build/a6/9_final.def is release 6.0's final DEF (sha256 08763fad1a6f772e)
+    signoff-a6: PASS the sign-off of pcc_a6 and every own check
+
+The final DEF equals R57's (sha256 08763fad...), so R57 and R58's figures are
+this run's: setup +7.5 ps at SS and hold +10.1 ps at FF in every mode,
+12,291.7 um2 of standard cells, 44,580 um2 of die, ``frozen`` and ``rebuilt``
+passing. ``runs/signoff.csv`` holds its ``pcc_a6`` rows. The commit holds
+neither the lanes' plants nor their proofs, which came in 93d4baf: on that
+commit ``make a6-plants proof-a6-lanes proof-a6-lanes-fault
+proof-a6-open-isolation`` passed in ``build/`` (40 s, 214 s, 134 s and 189 s),
+and ``make signoff`` from then on runs them among the own checks.
+
+R60: the release bars
+---------------------
+
+``signoff run signoff/pcc_a6.toml --release`` on R59's layout and record, in
+the same clone, took 42 minutes:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2531 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pcc_a6: 31 passed; not applicable: antenna, levels, faults
+
+Mutants: 30 of 30 caught, and 19 of 20 in control logic. The survivor is
+number 102 of this draw, the scheduler's candidate-clear inversion, which
+``make proof-mutant105`` proves harmless.
+
+R61: DRC draws
+--------------
+
+Sign-off's deck checks 97 of the smaller die's 484 windows a run (22 x 22,
+9.573 x 9.622 um), 76 of them wholly in the notch. The ``drc`` check ran alone
+on R57's final DEF with seeds 601 to 614, two at a time at 3 threads each,
+each with its own output folder, about 20 minutes each. Every draw passed with
+no failing rule. With R59's own draw that makes 15 draws, which ``make
+a6-drc-windows`` located. Six clips were not counted: five on the line between
+two windows of the notch's edge, and one whose only candidate another clip of
+its run held.
+
+Over the 15 draws 295 of the L's 408 windows were drawn (72.3%), short of the
+90% asked for. The 113 never drawn are, by column,row from the die's origin:
+
+- 73 at least half over an SRAM with its halo, where the deck sees only the
+  supply straps above the black boxes: 0,13 to 0,15 0,18 to 0,21 1,13 to
+  1,21 2,1 to 2,4 2,7 to 2,10 3,0 to 3,4 3,7 to 3,10 3,13 to 3,16 3,18 to
+  3,20 4,0 4,1 4,3 4,4 4,7 to 4,10 4,14 to 4,16 4,18 4,19 4,21 5,1 8,18 8,19
+  8,21 10,20 11,18 to 11,21 13,14 13,16 14,13 to 14,19 14,21.
+- 22 in the die's outer rows and columns or on the notch's edges: 0,2 0,8
+  0,12 5,21 6,21 7,21 9,21 12,21 15,0 17,0 18,0 19,0 19,10 20,0 20,10 21,0
+  21,1 21,3 21,4 21,7 21,8 21,9.
+- 18 in the field: 1,9 3,5 3,6 4,5 4,6 5,19 7,20 12,20 19,4 19,5 19,9 20,1
+  20,3 20,5 to 20,9.
+
+C20: CI
+-------
+
+``.ci/run`` on a clean clone of 7cf0071, with an empty HOME and build folder,
+passed in 20 minutes 7 seconds beside R60, with seven digest lines (releases
+1.0 to 6.0, release 3.0 in ``build/pcc``) and the area recovery's bench,
+plants, operand toggles, layout and floorplan checks. It left 17 GB in the
+build folder.
+
+What went unchecked: the DRC windows never drawn (R61), the SRAM figures
+beyond the kit's typical-only views, the engine's wiring of the lane groups
+outside the lane proof, and whether the scheduler plant that the bench passes
+can change the engine's output.
+

@@ -900,6 +900,46 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 12,291.7
      - ``r55_r61_release_6_0.rst``
+   * - R59
+     - a3dd497
+     - ``make signoff`` on a clean clone, empty HOME: SIGNOFF PASS ``pcc_a6``, every own check passes with its faults, seven digests, in 119 min
+     - +7.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 3
+     - 136
+     - 12,291.7
+     - ``r55_r61_release_6_0.rst``
+   * - R60
+     - a3dd497
+     - ``signoff run signoff/pcc_a6.toml --release`` on R59's layout with its record: SIGNOFF PASS ``pcc_a6``, 31 passed, mutants 30 of 30, control 19 of 20, in 42 min
+     - +7.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 3
+     - 136
+     - 12,291.7
+     - ``r55_r61_release_6_0.rst``
+   * - R61
+     - 41bf891
+     - sign-off's ``drc`` alone on R57's final DEF with seeds 601 to 614: 14 passes; 295 of the L's 408 windows drawn with R59's own
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r55_r61_release_6_0.rst``
+   * - C20
+     - 7cf0071
+     - CI on a clean checkout, empty HOME: as C19, with the area recovery's bench, plants, operand toggles, its layout held to release 6.0's digest and its floorplan checks; seven digests; passes in 20 min 7 s beside R60, 17 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r55_r61_release_6_0.rst``
 
 Own measurements
 ----------------
