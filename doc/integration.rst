@@ -10,10 +10,10 @@ is laid out afresh in release 1.1's footprint and stops its clocks at idle.
 Release 1.1 is release 1.0's layout changed in metal only. Release 4.0 is a
 four-lane derivative in a rectangle, release 5.0 the block with seven
 SRAMs and release 6.0 the block in a smaller L, each with its own section
-below. Each figure names its run: R59 for release 6.0, R50 for release 5.0, R43 for release 4.0, R32 for release 3.0, R25 for release 2.0,
-R23 for release 1.1 and R19 for release 1.0, where the row or the section says
-so, and R19 elsewhere. The
-runs are listed in ``runs/runs.rst``.
+below. Each figure names its run: R59 for release 6.0, R50 for release 5.0,
+R43 for release 4.0, R32 for release 3.0, R25 for release 2.0, R23 for release
+1.1 and R19 for release 1.0, where the row or the section says so, and R19
+elsewhere. The runs are listed in ``runs/runs.rst``.
 
 Area recovery
 -------------
@@ -78,7 +78,7 @@ block at TT. Leakage is 0.175 mW at TT against release 2.0's 0.263 mW, with
 7.8% of the cells in SLVT against 14.0%. No SRAM clock pin toggles at idle,
 and 99.4% of the flops are behind a clock gate.
 
-Setup slack is +10.2 ps at SS and hold +10.0 ps at FF in every mode
+Setup slack is +7.5 ps at SS and hold +10.1 ps at FF in every mode
 (sign-off), SRAM input setup at SS at least +10.5 ps and input hold at FF at
 least +19.6 ps. The clock trees are the level's own:
 

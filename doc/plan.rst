@@ -1141,8 +1141,9 @@ the same-polarity rule gave the same netlist (10,436.3 um2, 8,121 inverters on
 flop outputs). Only inverters that the logic absorbs count, as before.
 
 The isolation adds an AND gate to the distance stage, which the shared copies
-also load. Placed, the distance class keeps +16.3 ps at SS (R55), and routed
-the worst path of the block is still a distance register.
+also load. Placed, the distance class keeps +14.1 ps at SS over 2,223.1 um2 of
+its cells (R57). Routed, every class keeps positive slack in the flow's
+extraction, the divider least (+6.1 ps) and the distance class +7.6 ps.
 
 Outline
 ^^^^^^^

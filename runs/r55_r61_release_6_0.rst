@@ -493,6 +493,11 @@ cycles), where the used ones toggle 0.031 a bit a cycle against release 2.0's
 
 SRAM input setup at SS is at least +10.5 ps (color-cache bank 1) and input
 hold at FF at least +19.6 ps (pixel-buffer bank 1), ``make a6-sram-clock``.
+The setup paths by class keep positive slack placed and routed (``make
+a6-path-classes``, ``a6-path-classes-final``): placed, the distance class
++14.1 ps over 2,223.1 um2 and the divider +10.4 ps; routed in the flow's
+extraction, ports +7.2, clock-gate enables +12.2, SRAM inputs +11.8,
+distance +7.6, argmin +11.1, sums and counts +7.7 and the divider +6.1 ps.
 
 R59: the recorded run
 ---------------------
