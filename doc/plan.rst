@@ -1141,8 +1141,12 @@ the same-polarity rule gave the same netlist (10,436.3 um2, 8,121 inverters on
 flop outputs). Only inverters that the logic absorbs count, as before.
 
 The isolation adds an AND gate to the distance stage, which the shared copies
-also load. Placed, the distance class keeps +14.1 ps at SS over 2,223.1 um2 of
-its cells (R57). Routed, every class keeps positive slack in the flow's
+also load. Both were judged together at the first trial (P1 of R55), with the
+repair that they cost. Had the AND gate broken the distance stage, the
+fallback was to keep each unit's operand register behind its own gate and
+share the palette copies over all eight lanes (1,680 copy flops out against
+1,440), with the layout levers for the rest. It was not needed. Placed, the
+distance class keeps +14.1 ps at SS over 2,223.1 um2 of its cells (R57). Routed, every class keeps positive slack in the flow's
 extraction, the divider least (+6.1 ps) and the distance class +7.6 ps.
 
 Outline
