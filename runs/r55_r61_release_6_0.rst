@@ -573,7 +573,9 @@ C20: CI
 passed in 20 minutes 7 seconds beside R60, with seven digest lines (releases
 1.0 to 6.0, release 3.0 in ``build/pcc``) and the area recovery's bench,
 plants, operand toggles, layout and floorplan checks. It left 17 GB in the
-build folder.
+build folder. C21 ran the same on de24c25, after the operand toggle targets
+learned to skip a missing design file and the docs took their last figures,
+and passed in 18 minutes 5 seconds on an idle machine, with 17 GB.
 
 What went unchecked: the DRC windows never drawn (R61), the SRAM figures
 beyond the kit's typical-only views, the engine's wiring of the lane groups

@@ -940,6 +940,16 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r55_r61_release_6_0.rst``
+   * - C21
+     - de24c25
+     - CI on a clean checkout, empty HOME: as C20 at the docs' last figures, after the operand toggle targets' guard; seven digests; passes in 18 min 5 s on an idle machine, 17 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r55_r61_release_6_0.rst``
 
 Own measurements
 ----------------
