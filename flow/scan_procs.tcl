@@ -1,4 +1,4 @@
-# Lovell-PCC scan chain helpers
+# Lovell-PCC scan chain procedures
 
 # Find the clock port behind a net, through clock gates, buffers and inverters
 proc clock_port {net} {
