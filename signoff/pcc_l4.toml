@@ -6,6 +6,8 @@ design = "design_l4.json"
 # clock of 1.5 GHz. The layout is the derivative's own flow (make l4) in its own build folder, and its
 # reference netlist the same synthesis. The derivative has no released layout before it, so nothing is
 # frozen.
+# The design file's cache run takes seed 3, the stimulus that reaches mutant 108 (result buffer 0 marking
+# the cache hits written for buffer 1) at four lanes.
 [vars]
 layout = "build/l4"
 
@@ -41,15 +43,6 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
-
-# The locked bench again at four lanes with the cache run's stimulus drawn from other seeds
-# Sign-off's control draw at four lanes left mutant 108 (result buffer 0 marking the cache hits written for
-# buffer 1) alive under the locked runs; the cache run with seeds 2 and 3 fails on it and passes on the design.
-[[extra_bench]]
-top = "pcc_tb"
-files = ["rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram7_256x32.sv", "rtl/macros/fakeram7_128x64.sv", "model/pcc_model.sv", "tb/pcc_decoder.sv", "tb/pcc_scoreboard.sv", "tb/pcc_stimulus.sv", "tb/pcc_tb.sv"]
-defines = ["PCC_LANES=4"]
-plusargs = ["+test=cache +seed=2", "+test=cache +seed=3"]
 
 # Hand-off views of the rectangle, as make l4-views builds them from the final layout
 # The netlist is not committed, since a parent takes it from the views that make l4-views writes.
