@@ -110,6 +110,18 @@ FAULTS = {
     "a6_argmin_ties": ("rtl/pcc_argmin.sv",
                        "beats[i][j] = ~entry_valid[j] | (distance[i] <= distance[j]);",
                        "beats[i][j] = ~entry_valid[j] | (distance[i] < distance[j]);"),
+    # The palette drops a refinement's empty entries with the new colors, three cycles late
+    "first_beat_drop_with_colors": ("rtl/pcc_palette.sv",
+                                    "assign dropping = live_update & (update_chain == 1'(k));",
+                                    "assign dropping = update & (update_chain == 1'(k));"),
+    # The seed palette lands while the seed pass's first beat waits, two cycles late
+    "first_beat_seed_two_late": ("rtl/pcc_scheduler.sv",
+                                 "assign seed_load = block_start;",
+                                 "assign seed_load = waiting.valid & waiting.first & (waiting.kind == KIND_SEED);"),
+    # A refinement's drop reaches the palette one cycle late
+    "first_beat_drop_one_late": ("rtl/pcc_scheduler.sv",
+                                 "assign live_update = divide_stage[0];",
+                                 "assign live_update = divide_stage[1];"),
 }
 
 
