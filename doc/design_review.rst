@@ -301,7 +301,9 @@ reference model of release 1.1 unchanged.
        starts from idle. ``make bench-plants``: with ``beat_valid`` left out
        of the enable (``no_beat_term``) every run but one fails. With the
        hold count removed (``no_hold``) the bench passes: the coder's idle
-       register already covers the last word, so that plant is a listed miss.
+       register already covers the last word, so that plant was a listed
+       miss until release 6.1, whose ``make engine-hold-fault`` catches it
+       (BE-1).
    * - PR-2
      - high
      - ``rst_n`` asserted after traffic has drained gives the gated logic no
@@ -627,3 +629,74 @@ against release 2.0's netlists, flow and run records. The level is release
        absorbs count.
      - R55: synthesis without the same-polarity rule gave the same netlist,
        so no inverter is folded and the lever is not taken.
+
+Release 6.1 review
+------------------
+
+These findings were raised on the plan for release 6.1, which adds checks for
+four faults that passed every check before and changes no design file or
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BE-1
+     - high
+     - A new bench file that binds an assertion into the RTL fails sign-off's
+       ``design`` check, since the bench may not reach inside the design, and
+       the same bench files run around the flat netlists, where the engine
+       gate's hold signals do not exist. Releases 1.0 and 1.1 have no top
+       engine gate.
+     - The hold is checked by the project's own monitor in its own bound
+       build of the bench, in CI and ``make signoff``, with ``no_hold`` as its
+       planted fault, on releases 2.0 to 6.0 only.
+     - R65: ``make engine-hold`` (30 runs pass) and ``make
+       engine-hold-fault``; ``make bench-plants`` names the check that
+       catches ``no_hold``.
+   * - BE-2
+     - high
+     - The plan asserted that every gate below the engine gate has its
+       enable low, not the specification's rule. The coder's enable and idle
+       register fall on the same edge, so with the hold removed the lower
+       enables are already low and that assertion passes on ``no_hold``. The
+       engine module also has an inner gate named ``engine_gate``, which the
+       plant does not touch.
+     - The rule as written: ``u_engine_gate`` passes an edge in every cycle in
+       which a term holds or held in the eight before, from the first cycle
+       after the synchronized reset. The property on the gates below stays
+       as a second check, and the record says whether ``no_hold`` changes an
+       output.
+     - R65: ``no_hold`` fails the first property in all six runs and passes
+       the second. ``make engine-hold-outputs`` finds every output equal in
+       all twelve bench runs, which is not a proof for all inputs.
+   * - BE-3
+     - medium
+     - When the arrive stage holds a first beat, the waiting stage holds the
+       same pass's second beat, so the scheduler plant differs only if the
+       chain's palette flags change on that one edge. Drops are scheduled
+       four cycles ahead, so no directed case reaches a difference, and a
+       proof on the whole engine is far too large.
+     - A local invariant proved on the scheduler, palette and seeder at both
+       lane counts from reset with free inputs, with a late append or drop
+       as its fault.
+     - R66: ``make proof-first-beat`` (proved at eight and four lanes, the
+       plant proved harmless) and ``make proof-first-beat-fault``. A drop one
+       cycle late keeps the invariant, so the faults are a drop three cycles
+       late and a seed two cycles late.
+   * - BE-4
+     - high
+     - The four-lane design file already has twelve runs, sign-off's
+       maximum, and the 40-second budget is for all runs together. Extra runs
+       or a new stimulus file fail the ``design`` check, since the locked top
+       dispatches a fixed test list.
+     - The four-lane ``cache`` run takes the seed that kills mutant 108 in
+       place of the default. Coverage and mutants at ``pcc_l4`` run again,
+       and the extra bench is dropped.
+     - R62 to R64: ``cache`` at ``+seed=3``, mutant 108 caught, control 19 of
+       20 at a release, coverage unchanged, 5.4 s for the twelve runs.
