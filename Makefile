@@ -202,8 +202,8 @@ ci-function: signoff-function
 
 ci:
 	$(MAKE) -j4 ci-function ci-layout ci-eco r2 ci-l4 ci-m5 ci-a6
-	$(MAKE) --no-print-directory synth-digests synth-digests-fault
-	@echo "ci: function, the engine gate hold check, the first-beat proof, layout, metal revision, the digests of releases 1.0 to 6.0 and the synthesis netlists of 2.0 to 6.0, equivalence, early sign-off, the four-lane derivative's floorplan checks, the memory derivative's bench, cache cases and floorplan checks, and the area recovery's bench, plants and floorplan checks passed"
+	$(MAKE) --no-print-directory synth-digests synth-digests-fault equiv-paired-checks
+	@echo "ci: function, the engine gate hold check, the first-beat proof, layout, metal revision, the digests of releases 1.0 to 6.0 and the synthesis netlists of 2.0 to 6.0, equivalence (paired on every level), early sign-off, the four-lane derivative's floorplan checks, the memory derivative's bench, cache cases and floorplan checks, and the area recovery's bench, plants and floorplan checks passed"
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION)

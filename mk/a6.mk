@@ -195,7 +195,7 @@ A6_OWN_CHECKS := a6-bench a6-plants proof-a6-lanes proof-a6-lanes-fault proof-a6
   a6-views-faults a6-path-classes-final a6-hold-terms a6-area-breakdown area-breakdown-fault \
   proof-mutant105 proof-mutant105-fault base-check eco1-check r2-check r3-check r4-check r5-check r6-check \
   bench-plants engine-hold engine-hold-fault engine-hold-outputs proof-first-beat proof-first-beat-fault \
-  synth-digests synth-digests-fault
+  synth-digests synth-digests-fault equiv-paired-checks
 A6_CHECK = $(MAKE) --no-print-directory
 .PHONY: signoff-a6
 signoff-a6: gds eco1 r2 l4 m5 a6 a6-views

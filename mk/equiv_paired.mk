@@ -53,3 +53,9 @@ equiv-paired-all: $(EQUIV_PAIRED_LEVELS:%=%-equiv-paired)
 
 equiv-paired-faults-all: $(EQUIV_PAIRED_LEVELS:%=%-equiv-paired-faults)
 	@echo "equiv-paired-faults-all: PASS every planted fault of $(EQUIV_PAIRED_LEVELS:%=pcc_%) found"
+
+# Both, three jobs at a time, as CI and make signoff run them
+EQUIV_PAIRED_JOBS ?= 3
+.PHONY: equiv-paired-checks
+equiv-paired-checks:
+	$(MAKE) --no-print-directory -j$(EQUIV_PAIRED_JOBS) equiv-paired-all equiv-paired-faults-all
