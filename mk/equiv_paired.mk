@@ -52,7 +52,7 @@ equiv-paired-all: $(EQUIV_PAIRED_LEVELS:%=%-equiv-paired)
 	@echo "equiv-paired-all: PASS the clean final netlists of $(EQUIV_PAIRED_LEVELS:%=pcc_%)"
 
 equiv-paired-faults-all: $(EQUIV_PAIRED_LEVELS:%=%-equiv-paired-faults)
-	@echo "equiv-paired-faults-all: PASS every planted fault of $(EQUIV_PAIRED_LEVELS:%=pcc_%) found"
+	@echo "equiv-paired-faults-all: PASS every planted fault of $(EQUIV_PAIRED_LEVELS:%=pcc_%) found but the listed misses ($(EQUIV_PAIRED_MISSES))"
 
 # Both, three jobs at a time, as CI and make signoff run them
 EQUIV_PAIRED_JOBS ?= 3
