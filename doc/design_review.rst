@@ -700,3 +700,18 @@ layout.
        and the extra bench is dropped.
      - R62 to R64: ``cache`` at ``+seed=3``, mutant 108 caught, control 19 of
        20 at a release, coverage unchanged, 5.4 s for the twelve runs.
+   * - BE-5
+     - high
+     - The final netlists are flat, so units cannot be proved separately
+       without a flow change. Synthesis already keeps register names and
+       polarity, and the free-register job exists because synthesis drops
+       unread bits and the layouts add spares. Changing synthesis would move
+       the digests of releases 2.0 to 6.0. The plan showed the method on two
+       levels only, though the check runs on more.
+     - Synthesis and flow untouched. A paired job beside the free one accepts
+       the dropped bits and spares as unread, with a clean proof and three
+       deep faults on every level that the equivalence check judges, each
+       bounded to a few minutes.
+     - R67: ``make equiv-paired-checks`` proves all six clean netlists and
+       refutes the fault before ``syn_valid``. The three deep faults end with
+       no answer on every level and stay open as listed misses.

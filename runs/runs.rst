@@ -6,7 +6,9 @@ that thread count, but for R36 to R45, which are the four-lane derivative
 ``pcc_l4`` at 666.7 ps in ``build/l4``. R47 to R52 are the memory derivative
 ``pcc_m5`` at 666.7 ps in ``build/m5``, and R53 is release 2.0's power. R54
 is a proof, and R55 to R61 are the area recovery ``pcc_a6`` at 666.7 ps in
-``build/a6`` and folders beside it. Slack is in ps, at SS for setup and FF
+``build/a6`` and folders beside it. R62 to R64 judge release 4.0's layout
+again, R65 to R67 are checks and proofs, and R68 is release 6.1's recorded
+run on release 6.0's layout. Slack is in ps, at SS for setup and FF
 for hold, from the flow's own report of the stage (``build/pcc/N_stage.rpt``) or from sign-off
 where the row says so. Overflow counts global-routing edges over the adjusted
 capacity. DRC counts the router's markers in the final stage. Area is the
@@ -950,6 +952,106 @@ standard-cell area in um2, fillers and taps left out.
      - 136
      - 14,012
      - ``r55_r61_release_6_0.rst``
+   * - R62
+     - 5d77bcb
+     - ``signoff run signoff/pcc_l4.toml --only lock,design,bench,coverage,mutants`` with the ``cache`` run at seed 3: mutant 108 caught, control 19 of 20, coverage unchanged, 391 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r62_r68_release_6_1.rst``
+   * - R63
+     - 5d77bcb
+     - ``signoff run signoff/pcc_l4.toml --record`` on release 4.0's layout: SIGNOFF PASS ``pcc_l4``, 29 passed, no figure moved, in 36 min
+     - +15.1 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 10,905.2
+     - ``r62_r68_release_6_1.rst``
+   * - R64
+     - 5d77bcb
+     - ``signoff run signoff/pcc_l4.toml --release`` on the same layout and record: SIGNOFF PASS ``pcc_l4``, 30 passed, mutants 30 of 30, control 19 of 20 (108 caught), in 41 min
+     - +15.1 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 10,905.2
+     - ``r62_r68_release_6_1.rst``
+   * - R65
+     - 9276d82
+     - ``make engine-hold``, ``engine-hold-fault`` and ``engine-hold-outputs``: 30 runs of releases 2.0 to 6.0 pass, ``no_hold`` fails the rule in 6 of 6 runs, outputs equal in 12 of 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r62_r68_release_6_1.rst``
+   * - R66
+     - 8e83125
+     - ``make proof-first-beat`` (7 of 7 proved, 50 s) and ``proof-first-beat-fault`` (3 of 3 refuted, 8 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r62_r68_release_6_1.rst``
+   * - R67
+     - 1a232eb
+     - ``make -j3 equiv-paired-all equiv-paired-faults-all``: six clean netlists proved, six faults before ``syn_valid`` refuted, 18 deep faults with no answer, listed misses
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r62_r68_release_6_1.rst``
+   * - R68
+     - ba47f0e
+     - ``make signoff`` on a clean clone, empty HOME: SIGNOFF PASS ``pcc_a6``, every own check passes with its faults (18 listed equivalence misses), seven digests and the synthesis digests, in 148 min
+     - +7.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 3
+     - 136
+     - 12,291.7
+     - ``r62_r68_release_6_1.rst``
+   * - C22
+     - d48fc15
+     - CI on a clean checkout, empty HOME: as C21; its synthesis netlists give release 6.1's synthesis digests; passes in 20 min 6 s beside R62 and R63, 17 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r62_r68_release_6_1.rst``
+   * - C23
+     - 2a725c4
+     - CI on a clean checkout, empty HOME: as C22 with the engine gate hold check, the first-beat proofs and the synthesis digests; passes in 21 min 48 s beside R67 and R68, 17 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r62_r68_release_6_1.rst``
+   * - C24
+     - ba47f0e
+     - CI on a clean checkout, empty HOME: as C23 with the paired equivalence on every level; passes in 31 min 18 s beside R68, 18 GB in the build folder
+     - +2.8
+     - 0
+     - +10.0
+     - n/a
+     - 136
+     - 14,012
+     - ``r62_r68_release_6_1.rst``
 
 Own measurements
 ----------------
