@@ -685,7 +685,8 @@ Clocks
 ------
 
 ``clk`` runs at 1.65 GHz in release 3.0 (1.5 GHz in releases 1.0 to 2.0) and
-``reg_clk`` at 200 MHz, and the two are unrelated. Each has its own tree
+``reg_clk`` at 200 MHz, and the two are unrelated. Each may run at any rate up
+to that, with ``clk`` at least twice as fast as ``reg_clk``. Each has its own tree
 inside the macro, from its pin. The table below gives releases 1.0 and 1.1;
 release 3.0's figures are in its section above, release 2.0's in its own.
 
@@ -778,7 +779,7 @@ Resets and configuration
    * - ``rst_n`` low
      - at least 4 ``clk`` cycles
    * - ``reg_rst_n`` low
-     - at least 4 ``reg_clk`` cycles
+     - at least 4 ``reg_clk`` cycles and 6 ``clk`` cycles, whichever is longer
    * - ``pix_ready`` and ``syn_valid`` low after ``rst_n`` falls
      - within 2 ``clk`` cycles
    * - ``pix_ready`` high after ``rst_n`` rises
@@ -789,7 +790,8 @@ Resets and configuration
    * - Register read, request to ``reg_ack``
      - 2 ``reg_clk`` cycles
    * - Register write, request to ``reg_ack``
-     - about 10 ``reg_clk`` cycles, longer while the core is in reset or loading
+     - at most 8 ``reg_clk`` cycles plus 8 ``clk`` cycles, unless a reset or the
+       reload after one holds it
 
 At power-up, assert both resets together with both clocks running, then
 program the registers. A write is acknowledged only once the core has loaded

@@ -11,7 +11,9 @@ Ports
 -----
 
 All ports of the pixel and syntax streams are synchronous to ``clk``. The
-register port is synchronous to ``reg_clk``. The two clocks are unrelated.
+register port is synchronous to ``reg_clk``. The two clocks are unrelated. Each
+may run at any rate up to its rated one (table below), with ``clk`` at least
+twice as fast as ``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +180,27 @@ follows.
    * - Beats before the first ``pix_first`` after ``rst_n``
      - Accepted and discarded, not counted
    * - A ``pix_first`` beat arrives before the current block has eight beats
-     - The cut block is discarded and ``DROPPED`` increments. The new beat starts a block.
+     - The cut block is discarded, its ``pix_tile_start`` is dropped with it, and
+       ``DROPPED`` increments. The new beat starts a block.
    * - A beat without ``pix_first`` arrives after a complete block
      - Accepted and discarded, with the following beats up to the next
-       ``pix_first``. ``DROPPED`` increments once for the run of such beats.
+       ``pix_first``. ``DROPPED`` increments once, at the run's first beat.
 
-``pix_ready`` is low while ``rst_n`` is asserted, until the color cache has been
-cleared after reset, until the core holds a configuration from the register
-file, while all sixteen block slots of the pixel buffer are in use, and while
-``CONTROL.enable`` is 0 at a block boundary. A block that has started keeps
-being accepted when ``CONTROL.enable`` falls. The engine takes one block every
+``pix_ready`` is low only in these cases: while ``rst_n`` is asserted, until the
+color cache has been cleared after reset, until the core holds a configuration
+from the register file, while all sixteen block slots of the pixel buffer are in
+use, and while ``CONTROL.enable`` is 0 at a block boundary. A block's slot is in
+use from its first beat, and the rest of a started block is always taken, but
+while it lacks only its last beat and no block may start after it
+(``CONTROL.enable`` 0 or every slot in use), ``pix_ready`` is high only in every
+other cycle, so that beat can wait one cycle. The engine takes one block every
 48 cycles at eight lanes. Beats offered faster than that fill the sixteen slots,
 and ``pix_ready`` then falls until a slot is free. Blocks offered at the
-engine's rate or slower, with the syntax stream not held, never see
-``pix_ready`` low: the pixel buffer's bank conflicts are absorbed inside.
+engine's rate or slower, with the syntax stream not held and no two consecutive
+blocks in one column, never see ``pix_ready`` low: the pixel buffer's bank
+conflicts are absorbed inside. In a tile one block wide each block waits for the
+store of the block above it, and a cache clear holds the lookups for its
+256-cycle sweep, so ``pix_ready`` can fall in the blocks after a clear.
 
 Syntax stream
 -------------
@@ -199,8 +208,9 @@ Syntax stream
 Each block is coded as one bit string. The string is cut into 64-bit words, with
 the first bit of the block at ``syn_data[63]`` of its first word, and the last
 word is padded with zeros. ``syn_first`` is high on a block's first word and
-``syn_last`` on its last. While ``syn_valid`` is high and ``syn_ready`` is low,
-``syn_data``, ``syn_first`` and ``syn_last`` hold their values. A block of one word has both. Every field below is
+``syn_last`` on its last. A block of one word has both. While ``syn_valid`` is
+high and ``syn_ready`` is low, ``syn_valid``, ``syn_data``, ``syn_first`` and
+``syn_last`` hold their values until ``rst_n`` falls. Every field below is
 written with its most significant bit first. Blocks leave in the order in which
 they arrived.
 
@@ -221,7 +231,8 @@ they arrived.
      - Quantization shift in force for the block
    * - ``tile_start``
      - 1
-     - The predictor was cleared before this block
+     - The block carried ``pix_tile_start``, so the predictor was emptied before
+       it (``rst_n`` sets no bit)
    * - ``escape_enable``
      - 1
      - ``CONTROL.escape_enable`` in force for the block
@@ -233,7 +244,8 @@ they arrived.
      - ``CONTROL.cache_enable`` in force for the block
    * - ``cache_clear``
      - 1
-     - The color cache was cleared before this block
+     - The block took a pending clear, so the cache was emptied before it
+       (``rst_n`` sets no bit)
    * - reuse flags
      - 32
      - One per predictor entry, entry 0 first
@@ -299,7 +311,8 @@ Escapes
 Each escape record starts with a hit flag. A hit (flag 1) is followed by a
 10-bit cache index. A miss (flag 0) is followed by the quantized color,
 component 0 first, 10 bits each. When ``cache_enable`` is 0 the flag is always
-0 and the cache is neither read nor written.
+0 and escapes neither read nor write the cache. A pending clear is still taken
+and empties it.
 
 A component v is quantized with the block's shift s as v when s is 0, and as
 (v + 2^(s-1)) >> s when s is 1 to 9.
@@ -374,9 +387,11 @@ read value in that cycle. You must hold ``reg_req`` and the other inputs until
 
 A read is acknowledged two cycles after its request is seen. A write updates the
 register file, then sends the whole configuration to the core, and is
-acknowledged once the core has loaded it. A write therefore takes about 10
-``reg_clk`` cycles, and waits while the core is in reset or is loading an
-earlier transfer. Writes to read-only or unused addresses change no register
+acknowledged once the core has loaded it: at most 8 ``reg_clk`` cycles plus 8
+``clk`` cycles after its request is seen, unless a reset or the reload after one
+holds it. The bound counts two synchronizer stages each way and the core's load,
+for the transfer and for the earlier transfer's return to idle, and one late
+edge at each synchronizer. Writes to read-only or unused addresses change no register
 but are acknowledged the same way. Reads of unused addresses return 0, bits
 outside a register's fields read 0, and writes to them are ignored.
 
@@ -439,8 +454,12 @@ outside a register's fields read 0, and writes to them are ignored.
        1.0 reads 0 here); writes are acknowledged and change nothing
 
 ``STATUS.idle`` is 1 when no block is held anywhere in the engine and every
-syntax word has left. ``config_busy`` is 1 while a configuration transfer is
-waiting or in progress. ``core_in_reset`` is 1 while the core is in reset. The
+syntax word has left. A block is held from its first beat, and ``idle`` can read
+0 for a few cycles after any accepted beat, a discarded one too.
+``config_busy`` is 1 while a configuration transfer is waiting or in progress.
+After a core reset, ``config_busy`` is 1 until the core has loaded the register
+file's contents. ``core_in_reset`` is 1 while the synchronized ``rst_n`` is
+asserted, not during the sweep after it. The
 status bits and ``DROPPED`` are synchronized into ``reg_clk`` and lag the core
 by up to three ``reg_clk`` cycles. ``DROPPED`` counts in Gray code inside the
 core, so a read returns a count that was true within that lag.
@@ -501,7 +520,7 @@ clocks running.
        valid flags, the pending cache clear and the core's configuration copy.
        The color cache is emptied in 256 cycles after release.
    * - ``reg_rst_n``
-     - 4 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles and 6 ``clk`` cycles, whichever is longer
      - Sets the registers to their reset values and ends any transfer on the
        port without an acknowledge. The core keeps its configuration copy.
 
@@ -679,7 +698,8 @@ chains. In capture, a reset pin at 0 clears its domain's registers on the next
 pulse of its clock, as in functional operation, and a reset pin at 1 leaves
 them to the functional logic. Change a reset pin only between clock pulses.
 
-Every input, the resets included, may change from the clock edge at the pin and
+Every input, the resets included, may change from the mean clock arrival at the
+registers behind the ports (the Liberty models give each pin's hold time) and
 must be stable 4.0 ns before the next edge. Every output changes after the
 clock edge and is stable 4.0 ns before the next edge.
 
