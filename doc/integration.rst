@@ -685,8 +685,9 @@ Clocks
 ------
 
 ``clk`` runs at 1.65 GHz in release 3.0 (1.5 GHz in releases 1.0 to 2.0) and
-``reg_clk`` at 200 MHz, and the two are unrelated. Each may run at any rate up
-to that, with ``clk`` at least twice as fast as ``reg_clk``. Each has its own tree
+``reg_clk`` at 200 MHz, and the two are unrelated. In functional
+operation each may run at any rate up to that, with ``clk`` at least twice as
+fast as ``reg_clk``. Each has its own tree
 inside the macro, from its pin. The table below gives releases 1.0 and 1.1;
 release 3.0's figures are in its section above, release 2.0's in its own.
 

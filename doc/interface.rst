@@ -11,9 +11,10 @@ Ports
 -----
 
 All ports of the pixel and syntax streams are synchronous to ``clk``. The
-register port is synchronous to ``reg_clk``. The two clocks are unrelated. Each
-may run at any rate up to its rated one (table below), with ``clk`` at least
-twice as fast as ``reg_clk``.
+register port is synchronous to ``reg_clk``. The two clocks are unrelated. In
+functional operation each may run at any rate up to its rated one (table
+below), with ``clk`` at least twice as fast as ``reg_clk``; scan test has its
+own rates.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,7 @@ core reset: ``DROPPED`` may read any value only at reads started in the
 first three ``reg_clk`` edges after ``rst_n`` falls, and a write that the
 core had loaded may still be acknowledged in the next five. Both assume that
 the core's reset takes hold (three ``clk`` edges) well inside a ``reg_clk``
-cycle or two. The range stated at the ports is therefore any rate up to each
+cycle or two. The functional range stated at the ports is therefore any rate up to each
 clock's rated one, with ``clk`` at least twice as fast as ``reg_clk``, which
 the design supports at every rate inside it; slower ``clk`` rates are not
 claimed.
