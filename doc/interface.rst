@@ -191,12 +191,15 @@ follows.
 color cache has been cleared after reset, until the core holds a configuration
 from the register file, while all sixteen block slots of the pixel buffer are in
 use, and while ``CONTROL.enable`` is 0 at a block boundary. A block's slot is in
-use from its first beat, and the rest of a started block is always taken, but
-while it lacks only its last beat and no block may start after it
-(``CONTROL.enable`` 0 or every slot in use), ``pix_ready`` is high only in every
-other cycle, so that beat can wait one cycle. The engine takes one block every
-48 cycles at eight lanes. Beats offered faster than that fill the sixteen slots,
-and ``pix_ready`` then falls until a slot is free. Blocks offered at the
+use from its first beat, and the rest of a started block is always taken.
+Because ``pix_ready`` is decided a cycle ahead, two of its beats can wait one
+cycle each. While the block lacks only its last beat and no block may start
+after it (``CONTROL.enable`` 0 or every slot in use), ``pix_ready`` is high only
+in every other cycle. In the cycle after a block's first beat, ``pix_ready`` can
+be 0 if that beat cut a block in that state or was taken as ``CONTROL.enable`` 0
+was loaded. The engine takes one block every 48 cycles at eight lanes. Beats
+offered faster than that fill the sixteen slots, and ``pix_ready`` then falls
+until a slot is free. Blocks offered at the
 engine's rate or slower, with the syntax stream not held and no two consecutive
 blocks in one column, never see ``pix_ready`` low: the pixel buffer's bank
 conflicts are absorbed inside. In a tile one block wide each block waits for the

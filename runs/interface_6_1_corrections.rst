@@ -22,7 +22,8 @@ pending clear.
 1. ``pix_ready`` alternates 1, 0 while a started block lacks only its last
    beat and no block may start after it, since the ingress decides ready one
    cycle before it frames the beat on the ports. The Pixel stream paragraph
-   now says that its list of low cases is complete and names this one.
+   now says that its list of low cases is complete and names this one (one
+   more case was named later, below).
 2. The claim that blocks at the engine's rate never see ``pix_ready`` low
    held only with no two consecutive blocks in one column (a tile one block
    wide ran at 78 to 81 cycles a block) and no cache clear.
@@ -98,3 +99,29 @@ reset. The port-level measurement behind point 6 gave at most 9 cycles at 606 ps
 back to back, where this derivation allows 8. That difference was not
 resolved here: if that measurement counted edges as the locked bench does, the two
 agree.
+
+A later correction: ``pix_ready`` after a block's first beat
+------------------------------------------------------------
+
+The same port-level simulations later found ``pix_ready`` low for one cycle
+right after a block's first beat, in two cases: the beat cut a block that
+lacked only its last beat while no block could start after it (``CONTROL.enable``
+0, or every slot in use with ``syn_ready`` held at 0), or it was taken at a
+boundary in the last cycle before a load of ``CONTROL.enable`` 0 took effect.
+The block's second beat waits one cycle; the block is taken whole and codes
+correctly. Only the Pixel stream paragraph changed, to say that two beats of
+a block can wait one cycle each and to name these two cases.
+
+The cause was read from ``rtl/pcc_ingress.sv`` and not simulated here. The
+register that drives ``pix_ready`` in cycle c+1 is loaded at the end of
+cycle c from the frame state after the beat taken in cycle c-1, so a first
+beat taken in cycle c is not yet counted. In the cut case the state is still
+the cut block's, lacking its last beat, where ready is ``start_allowed`` (0)
+or the inverse of the current ready (0, since the first beat was just taken).
+In the boundary case ready is ``start_allowed``, which the load of
+``CONTROL.enable`` 0 has just cleared. In cycle c+1 the new block's first beat
+is framed, and with fewer than seven beats framed ready is 1 again. At a
+boundary the slot count cannot make ``start_allowed`` fall in cycle c, since
+``occupied`` changes there only by a slot release or by the first beat framed
+in cycle c-1, and ``cache_ready`` and ``config_loaded`` fall only at a core
+reset, so no other case makes ``pix_ready`` low inside a started block.
